@@ -1,24 +1,16 @@
 // Two-stage synchronizer for a single level signal
-module sync_bit #(
-  parameter logic RESET_VALUE = 1'b0
-) (
+module sync_bit (
   input  logic clk,
-  input  logic rst_n,
   input  logic d,
   output logic q
 );
 
   logic meta;
 
-  // rst_n is this domain's synchronous reset
+  // No reset, so the first stage sees the foreign signal alone
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      meta <= RESET_VALUE;
-      q    <= RESET_VALUE;
-    end else begin
-      meta <= d;
-      q    <= meta;
-    end
+    meta <= d;
+    q    <= meta;
   end
 
 endmodule
