@@ -23,6 +23,7 @@ module pimc_branch #(
   // sample timing from lane_deskew
   input  logic        sync_strobe,
   input  logic        sync_frame0,
+  input  logic        sync_align,
   input  logic        sync_release,
 
   // lane status, core_clk

@@ -1,0 +1,567 @@
+==================================
+Seaway-PIMC design specification
+==================================
+
+Seaway-PIMC cancels passive intermodulation (PIM) in the four receive
+branches of a 4T4R FDD radio unit. Each branch takes the TX reference of its
+antenna, models the PIM that the transmitter creates in the receive band, and
+subtracts that estimate from the received sample before the sample goes to the
+CPRI framer. The block is built in IHP SG13G2 at a 138.24 MHz core clock as a
+hierarchy of two levels: the branch partition ``pimc_branch``, hardened once
+and placed four times (``u_branch0`` to ``u_branch3``), and the top
+``pimc_top`` that holds the four branches, the lane deskew, the shared LMS
+updater, the register bus and the I/O staging.
+
+The ports and registers are specified in the interface specification
+(``doc/interface.rst``). The bit-exact reference model in ``model/`` follows
+this document, and where the two disagree this document is right.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Relation
+   * - ``core_clk``
+     - 7.2338 ns (138.24 MHz)
+     - chip synthesizer
+     - reference
+   * - ``cfg_clk``
+     - 14.4676 ns (69.12 MHz)
+     - ``core_clk`` divided by 2 in the chip divider
+     - synchronous, rising edges aligned at the pins
+   * - ``lane_clk0`` to ``lane_clk3``
+     - 32.5521 ns (30.72 MHz)
+     - PHY clock recovery
+     - frequency-locked to the core reference (4.5 core cycles), unknown
+       phase, asynchronous to every other clock
+
+Paths between ``cfg_clk`` and ``core_clk`` are ordinary single-cycle paths of
+one core period, so the two domains exchange signals without synchronizers.
+The core side does not know the cfg phase, so any core event that the cfg side
+must see is held in a register until the cfg side clears it. Every crossing
+between a lane clock and another clock goes through a wrapper: the Gray-coded
+pointers of the elastic buffer, two-stage ``sync_bit`` synchronizers for level
+signals, and ``reset_sync`` for resets. Each such crossing is bounded by
+``set_max_delay -ignore_clock_latency`` of 5.0 ns with its hold check removed.
+
+Scan shift runs every clock pin at 25 MHz (40 ns). The modes are ``func`` and
+``shift``, and both use the same clock names.
+
+Sample timing
+=============
+
+A lane word is one JESD204B frame (F = 4 octets) and carries one I/Q sample
+at 30.72 MSps, which is 4.5 core cycles a sample. A multiframe is 32 frames,
+so the local multiframe clock (LMFC) period is exactly 144 core cycles.
+
+All timing below is referred to ``core_clk`` rising edges at the block pins.
+
+* Edge S is the first edge at which ``sysref`` is sampled high after being
+  sampled low at the edge before.
+* The LMFC boundaries are the edges B(n) = S + 144 n. Multiframe n runs from
+  B(n) up to B(n+1).
+* Strobe m of multiframe n (m = 0 to 31) is at edge B(n) + floor(9 m / 2),
+  which gives the pattern 0, 4, 9, 13, 18, ... of four and five cycles. The
+  strobe index is J = 32 n + m, counted from S.
+* A later ``sysref`` edge that lands on a boundary confirms the count. One
+  that does not sets ``sysref_error`` and, only while ``sysref_realign`` is
+  set, becomes the new S.
+
+Every branch datapath unit is a time-multiplexed pipeline that takes one
+sample per strobe, so a branch accepts one sample every four core cycles at
+least. ``lane_deskew`` issues the strobe, the multiframe start and the
+release to all four branches from one register each, through the same number
+of registers to every branch, so all branches act in the same core cycle.
+
+TX sample numbering
+-------------------
+
+The DFE delivers one ``txref{k}_valid`` per sample, 32 per multiframe, at any
+fixed phase to the strobes. A TX sample that is sampled at the pins at an
+edge t with B(n) <= t < B(n+1) and is the p-th valid of that multiframe
+(p = 0 first) gets the index i = 32 n + p. The TX delay line stores it at
+address i mod 256. Numbering the samples from the LMFC, instead of from the
+newest stored sample, keeps every sample exactly once whatever the valid
+phase. A 33rd valid in one multiframe is stored at position 31 again,
+overwriting it.
+
+At strobe J the delay line reads TX sample J - D, where D is ``TX_DELAY``.
+D must be 2 or more, since sample J - 1 can still be on its way into the SRAM
+at strobe J for some valid phases.
+
+The estimate
+------------
+
+The estimate pipeline runs ahead of the RX path. The TX sample read at strobe
+J' (call it x[J'] = sample J' - D) has its estimate ready for the RX word
+that is read at strobe J = J' + 8. The corrected sample of strobe J is
+therefore
+
+  out(J) = sat16(rx(J) - Z(J)),
+
+where Z(J) is formed from TX samples J - 8 - D (current tap) and J - 9 - D
+(previous tap), the NCO phase of strobe J - 8, and the coefficient set that
+was active at strobe J - 8. While ``TX_CTRL`` for the branch is 0 at strobe
+J - 8, Z(J) is 0 and the output equals the RX word.
+
+Datapath arithmetic
+===================
+
+All values are two's complement unless called unsigned. ``>>>`` is an
+arithmetic shift right, which rounds toward minus infinity. A complex value
+has a real part (I) and an imaginary part (Q); in a 32-bit word I is bits
+31:16 and Q is bits 15:0, both signed 16-bit. ``cmul(a, b)`` is the exact
+complex product (a.I b.I - a.Q b.Q, a.I b.Q + a.Q b.I), and a shift applies
+to each part. The widths given here are large enough that no intermediate
+value overflows, so the model computes with unbounded integers.
+
+CORDIC (``cordic``)
+-------------------
+
+The CORDIC runs in vectoring mode on the delayed TX sample x and carries a
+companion vector that turns the other way, so it delivers the envelope and the
+unit phasor without an angle.
+
+1. Start: if x.I < 0, then X = -x.I * 4, Y = -x.Q * 4 and U = -39797,
+   otherwise X = x.I * 4, Y = x.Q * 4 and U = 39797. V = 0. X, Y, U and V
+   are 20-bit signed.
+2. Twelve iterations, i = 0 to 11. With d = +1 when Y >= 0 and -1 otherwise:
+
+   * X' = X + d (Y >>> i), Y' = Y - d (X >>> i)
+   * U' = U - d (V >>> i), V' = V + d (U >>> i)
+
+3. Envelope E = X >>> 3, unsigned 16-bit (at most 38,200). Phasor
+   P = (U >>> 2, V >>> 2), signed 16-bit, about 16384 (cos a, sin a) for the
+   angle a of x.
+
+39797 is 4 * 16384 divided by the CORDIC gain of twelve iterations
+(1.6467602), so the phasor has a magnitude of 16384. The envelope keeps the
+gain and is G |x| / 2; thresholds are given in the same units. For x = 0 the
+envelope is 0 and the phasor is whatever the iterations leave, which is
+harmless since every basis term is then scaled by |0 - T_k| against weights
+that the LMS fits.
+
+NCO phasor (``nco``)
+--------------------
+
+The NCO phase of strobe J is phi(J) = (J * NCO_STEP) mod 2^32, with J counted
+from S. Its phasor N = (cos, sin) * 16384 comes from a CORDIC in rotation
+mode on the top 20 bits a = phi[31:12]:
+
+1. Quadrant q = a[19:18]. The start vector is (X, Y) = (28141, 28141) turned
+   by q quarter turns: q = 0 gives (28141, 28141), q = 1 gives
+   (-28141, 28141), q = 2 gives (-28141, -28141), q = 3 gives
+   (28141, -28141). The residual angle is z = a[17:0] - 131072, a signed
+   20-bit value in [-pi/4, pi/4), where 2^20 is a full turn.
+2. Twelve iterations, i = 0 to 11, with d = +1 when z >= 0 and -1 otherwise:
+   X' = X - d (Y >>> i), Y' = Y + d (X >>> i), z' = z - d A(i), with the
+   angle table A = 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652,
+   326, 163, 81.
+3. N = (X >>> 2, Y >>> 2), signed 16-bit.
+
+28141 is 39797 / sqrt(2), so the start vector lies at 45 degrees in its
+quadrant and z turns it to the phase.
+
+Threshold bank (``threshold_bank``)
+-----------------------------------
+
+For the current tap (t = 0, sample J - 8 - D) and the previous tap (t = 1,
+sample J - 9 - D), and for k = 0 to K-1,
+
+  B(t, k) = |E(t) - T(k)|, unsigned 16-bit,
+
+where T(k) are the thresholds of the set that is active for the current
+sample. Both taps take the thresholds of the current sample's set, so no
+sample mixes two sets.
+
+FIR bank (``fir_bank``)
+-----------------------
+
+With the complex weights W(t, k) and W_lin of the same set,
+
+* S(t) = (sum over k of W(t, k) * B(t, k)) >>> 16, each part, at most 19 bits
+* R(t) = cmul(S(t), P(t)) >>> 14, at most 20 bits, where P(1) is the phasor of
+  the previous sample
+* L = cmul(W_lin, x) >>> 15, at most 18 bits, with x the current sample
+* Y = R(0) + R(1) + L, at most 21 bits
+
+NCO and canceller (``nco``, ``canceller``)
+------------------------------------------
+
+* Z = cmul(Y, N) >>> 14, at most 22 bits
+* out.I = sat16(rx.I - Z.I), out.Q = sat16(rx.Q - Z.Q), where sat16 clamps to
+  -32768 and 32767
+
+The widths above are bounds for phasor parts up to 16448 in magnitude, which
+the CORDIC never exceeds.
+
+Coefficient sets
+================
+
+The coefficient SRAM holds eight sets of 32 words. Set s starts at word
+32 s. The layout suits every K from 3 to 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word in set
+     - Content
+   * - 0 to K-1
+     - threshold T(k), unsigned, bits 15:0 (bits 31:16 ignored)
+   * - 8 to 8+K-1
+     - weight W(0, k), current tap
+   * - 16 to 16+K-1
+     - weight W(1, k), previous tap
+   * - 24
+     - linear weight W_lin
+   * - others
+     - unused
+
+Weights are complex, signed 16-bit parts with 15 fraction bits.
+
+The active set is held in one of two register banks inside ``coef_store``.
+A switch request names a set. ``coef_store`` reads the 3 K + 1 words of that
+set into the idle bank and then makes it active at the next strobe. Every TX
+sample read by the delay line carries the number of the bank that was active
+at its strobe down the pipeline, and each stage reads that bank, so a switch
+takes effect for whole samples. A bank is not reloaded while a sample that
+uses it is still in the pipeline. A switch takes effect at most 48 core
+cycles after the request reaches the branch. While a switch is pending, a
+further request is refused, and the branch status shows the switch as busy.
+
+A port access to the coefficient SRAM that arrives while a set is loading
+waits until the load has finished. A switch therefore sees every write that
+the port acknowledged before the request, and none that came later.
+
+Branch pipeline
+===============
+
+Pin-referenced times become register edges as follows. ``lane_deskew`` sets
+its strobe register at the strobe edge E, so ``sync_strobe`` is high in the
+cycle after E, and the branch registers it at E + 1. The edge S cannot carry
+a strobe, since ``sysref`` is only known after it has been sampled, so the
+first strobe after a new alignment is strobe 1 of multiframe 0 (J = 1), and
+``sync_align`` comes with it. ``sync_frame0`` comes with strobe 0 of every
+later multiframe.
+
+Inside the branch the units talk over these signals, all on ``core_clk`` and
+all reset by the branch's synchronized ``core_rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``strobe``, ``frame0``, ``align``, ``release``
+     - input registers, all units
+     - the ``sync_*`` inputs registered at E + 1
+   * - ``reference_valid``, ``reference``, ``reference_previous``
+     - ``tx_delay_line``, ``cordic`` and ``fir_bank``
+     - TX samples J' - D and J' - D - 1 of strobe J', one pulse a strobe at a
+       fixed number of cycles after ``strobe``
+   * - ``sample_bank``, ``sample_set``, ``sample_enable``
+     - ``coef_store`` and ``tx_delay_line``, estimate pipeline
+     - the active bank, its set number and ``ctl_tx_enable``, taken at
+       strobe J' and carried with ``reference``
+   * - ``bank_thresholds``, ``bank_weights``
+     - ``coef_store``, ``threshold_bank`` and ``fir_bank``
+     - both register banks, read by the bank number that each sample carries
+   * - ``phase``, ``phasor``
+     - ``nco``, ``fir_bank`` and ``capture_buffer``
+     - phi(J') and N(J'), aligned with the sample of strobe J'
+   * - ``estimate_valid``, ``estimate``
+     - ``fir_bank`` through ``nco``, ``canceller``
+     - Z of strobe J', with its reference, previous reference, phase and set
+   * - ``read_valid``, ``read_word``, ``read_word_valid``
+     - ``elastic_buffer``, ``canceller``
+     - the word read at strobe J (cycle 2), present only while released
+   * - ``output_strobe``, ``output_valid``
+     - ``canceller``, ``capture_buffer``
+     - one pulse a strobe with the corrected sample, valid or not, and the
+       tags of its estimate
+
+The estimate of strobe J' waits in the canceller until strobe J' + 8. Its
+pipeline takes fewer than 36 cycles, so it is always ready in time whatever
+the pattern of four and five cycles, and the canceller pairs estimates with
+strobes by counting, not by timing.
+
+Capture and LMS update
+======================
+
+Capture buffer (``capture_buffer``)
+-----------------------------------
+
+Writing ``CAPTURE_CTRL.arm`` arms the capture. At the first strobe J0 after
+that at which the corrected output is valid, the capture records 256
+consecutive strobes. Entry e (e = 0 to 255) holds the reference x (TX sample
+J0 + e - 8 - D) in bits 63:32 and the residual out(J0 + e) in bits 31:0.
+At J0 it also latches the NCO phase phi(J0 - 8), the previous reference
+(TX sample J0 - 9 - D) and the set used by entry 0. If the output is invalid
+at any of the 256 strobes, ``invalid`` is set; if the set changes within the
+capture, ``set_changed`` is set. ``done`` rises after entry 255 is written.
+
+LMS updater (``lms_updater``)
+-----------------------------
+
+One updater serves the four branches in turn. Writing ``LMS_CTRL.start``
+starts one update of the branch, target set and step size named there:
+
+1. Arm the branch's capture and wait for ``done``.
+2. If ``invalid`` or ``set_changed`` is set, stop with ``rejected``.
+3. Read the capture's latched phase phi0, previous reference and set s, and
+   the thresholds and weights of set s.
+4. For each entry e, with x(e) its reference, x(-1) the previous reference
+   and r(e) its residual:
+
+   * E(e), P(e) = cordic(x(e)); phasor N(e) of phase phi0 + e * NCO_STEP
+   * for t = 0 and 1: Q(t) = cmul(P(e - t), N(e)) >>> 14 and
+     H(t) = cmul(r(e), conj(Q(t))) >>> 14
+   * for each k: A(t, k) += H(t) * |E(e - t) - T(k)|
+   * H_lin = cmul(r(e), conj(N(e))) >>> 14 and A_lin += cmul(H_lin, conj(x(e)))
+
+   The accumulators start at 0 and hold 48 bits.
+5. New weights: W'(t, k) = sat16(W(t, k) + (A(t, k) >>> mu)) for each part,
+   and W'_lin likewise, where mu is ``LMS_CTRL.mu_shift``.
+6. Write the thresholds of set s and the new weights into the target set,
+   then request the switch to it, and set ``done``.
+
+The update steps the weights along the gradient of the residual power, so
+with a step small enough for the signal level the residual PIM power falls at
+every update. The updater regenerates the phase of every entry from phi0 and
+the step, which keeps the update right at any NCO offset and for a capture
+armed at any sample.
+
+Lane receiver (``lane_receiver``)
+=================================
+
+The lane receiver registers the PHY word at the branch pins on ``lane_clk``.
+``lane_data[31:24]`` is the earliest octet and ``lane_charisk[3]`` its
+control flag. The links are JESD204B subclass 1, one lane per antenna, with
+F = 4, K = 32, and the octets of a frame are I[15:8], I[7:0], Q[15:8],
+Q[7:0].
+
+Alignment has three states.
+
+* Code group sync: the receiver waits for four consecutive words whose
+  octets are all /K/ (K28.5, 0xBC with its flag).
+* Initial lane alignment: the first octet after /K/ must be /R/ (K28.0,
+  0x1C with its flag). Its position in the word fixes where frames start; a
+  frame that straddles two words is assembled from both. The /R/ frame is
+  frame 0 of the four ILAS multiframes, whose contents are not checked.
+* Data: from frame 128 after /R/ the receiver delivers user data. Frames are
+  counted modulo 32, and frame 0 of each multiframe is marked.
+
+In the data state, a frame whose four octets are all /K/ means that the
+transmitter has restarted. The receiver then sets ``sync_lost`` and returns
+to code group sync. A lane reset also returns it there.
+
+Character replacement is undone at the last octet of each frame. With
+scrambling off, an octet flagged /F/ (K28.7, 0xFC) or /A/ (K28.3, 0x7C) is
+replaced by the last octet of the previous frame as restored. The
+transmitter sends /F/ where the octet equals the last octet of the previous
+frame and that frame did not end in /F/, and /A/ at the end of a multiframe
+where the octet equals the last octet of the previous frame. With scrambling
+on (``LINK_CTRL.scramble``), a flagged /F/ or /A/ at the end of a frame
+stands for the data octet 0xFC or 0x7C.
+
+With scrambling on, user data is descrambled with the self-synchronous
+polynomial 1 + x^14 + x^15: each output bit is the received bit XOR the
+received bits 14 and 15 places earlier in the bit stream (octet 0 first, most
+significant bit first). The history runs over every received frame, ILAS
+included, so the first user frame is descrambled exactly.
+
+A word with ``lane_valid`` low is missing. In the data state the frame count
+still advances and the frame that uses the missing word is written to the
+buffer marked invalid, so every later sample keeps its place.
+
+Elastic buffer (``elastic_buffer``)
+===================================
+
+The buffer holds 16 words of 34 bits: the sample, a valid bit and a
+multiframe-start bit. The write side runs on ``lane_clk`` and writes one
+word per lane clock from the first ILAS frame on. Its 5-bit write pointer
+counts words modulo 32 and crosses to the core in Gray code through
+``sync_bit`` stages; the 5-bit read pointer crosses back the same way. Since
+a multiframe is 32 words, the write pointer has the same value q at every
+multiframe start, and the lane reports q to the core as a static value while
+it is in the data state.
+
+Release and deterministic latency
+---------------------------------
+
+The release does not wait for the last lane. While ``LINK_CTRL.link_enable``
+is set, ``lane_deskew`` issues a release with strobe RBD of every
+multiframe, where RBD is ``LINK_CTRL.rbd`` (0 to 31). A branch that is not
+released, whose lane is in the data state, takes the release:
+
+* the occupancy o = (synchronized write pointer - q) mod 32 is checked;
+* if 1 <= o <= 16 the read pointer is set to q and the branch is released;
+* otherwise ``lane_late`` is set and the branch waits for the next release.
+
+A released branch reads one word per strobe. If the buffer is empty at a
+strobe, ``underflow`` is set and the branch drops out of release. If the
+write side finds the buffer full, ``overflow`` is set and the branch drops out
+too. Clearing ``link_enable`` drops every branch out of release.
+
+The word read at the release is the multiframe start, and the release edge is
+fixed by SYSREF and RBD, so a restart of a link with the same delays gives
+the same latency, whatever cycle a synchronizer resolves on.
+
+At every LMFC boundary, ``lane_deskew`` records each lane's occupancy in
+``ARRIVAL``. A lane whose multiframe start arrived k words before the
+boundary reads k, one that arrives k words after it reads 32 - k, within one
+word. Software sets RBD so that (ARRIVAL + RBD) mod 32 lies between 3 and 13
+for every lane. With lane skew up to six words, the latest lane then has at
+least two words in its buffer at the release and the earliest still has two
+words of room.
+
+Latency budget
+--------------
+
+Counted from the edge that sets the release register in ``lane_deskew``,
+which is the strobe edge B(n) + floor(9 RBD / 2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+   * - 1
+     - release input register in the branch
+   * - 2
+     - elastic buffer read data
+   * - 3
+     - difference of RX sample and estimate
+   * - 4
+     - branch output register
+   * - 5
+     - east output register in ``io_staging``, which drives the pin
+
+The corrected sample of every strobe J of a released branch leaves the pins
+five cycles after its strobe edge, with ``rxout{k}_valid`` high when its
+buffer word was valid. The bound is six cycles.
+
+Resets
+======
+
+Each domain has its own active-low reset pin. ``reset_sync`` takes the pin
+through two flip-flops on the domain's clock, and the domain uses the result
+as a synchronous reset. Assertion is synchronized as well as release, so a
+reset can never reach an SRAM enable or address flip-flop inside its setup
+window, nor clear part of a multi-bit value that another domain samples.
+Under ``scan_mode`` the ``reset_sync`` output follows the pin, so that
+shifting never resets a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Other domains
+     - Minimum length
+   * - ``core_rst_n``
+     - the core domain of the top and of every branch, the static settings
+       and the LMS updater; both sides of every elastic buffer
+     - lane receivers keep their alignment; AXI accesses to core resources
+       end with SLVERR
+     - 24 core cycles (174 ns)
+   * - ``cfg_rst_n``
+     - the AXI interface, the interrupt enable and the bridge's cfg side
+     - the core keeps running on its static settings; a branch access that
+       has reached the core completes there without a response
+     - 8 cfg cycles (116 ns)
+   * - ``lane_rst{k}_n``
+     - lane receiver k; both sides of its elastic buffer
+     - branch k drops out of release, sets no error, and outputs nothing
+       valid until the next release after its lane is aligned again
+     - 8 lane cycles (261 ns)
+
+Each length covers the two-stage synchronizer of every domain that the reset
+reaches plus a full cycle of the slowest such clock.
+
+The rules behind the table:
+
+* Registers that another domain reads keep their value through their own
+  domain's reset, or are reset by the reset of the domain that reads them.
+  The static settings are cfg registers, but ``core_rst_n`` clears them and
+  ``cfg_rst_n`` leaves them alone.
+* SRAM enables, addresses and write data, and every register that feeds them,
+  take the synchronous reset only.
+* A reset of either side of an elastic buffer clears both pointers, each side
+  releasing in its own clock, and ``rxout{k}_valid`` stays low while either
+  side is in reset or the branch is not released.
+* No port accepts a transfer while the logic behind it is in reset.
+
+Floorplan
+=========
+
+The data runs west to east and the floorplan follows it. The four branches
+are horizontal strips stacked from north to south on the west side of the
+die, each in orientation R0. The top's own logic is a column on the east
+side, below the 450 x 450 um keep-out of the RF synthesizer PLL at the
+north-east corner. A 30 um margin along the west edge holds the TX reference
+port buffers, and 20 um margins along the north and south edges hold the
+top's other port buffers and routes. Channels between strips are 30 um.
+
+Inside a strip the three SRAMs sit in a row along the north edge in R0, with
+their pins facing south into the logic: from west to east the TX delay line,
+the coefficient sets and the capture buffer. The CORDIC, threshold bank and
+FIR bank follow eastward below them, and the east end of the strip holds the
+lane receiver, the elastic buffer, the canceller and the memory port. Every
+branch pin except the TX reference is on the east edge, facing the top
+column.
+
+The strip outline is drawn from the cell area of the first full-size
+synthesis with scan flip-flops at the chosen K, at 52% utilization. The
+derivation is in the floorplan section of the run records.
+
+Clock trees
+===========
+
+The longest core clock path runs from the pin at the south of the east column
+up the column and then through a branch to the west end of its strip. The
+5.1 ns insertion limit is split into at most 2.0 ns from the port to each
+branch pin and at most 2.3 ns inside the branch, with the top's own registers
+balanced to the mean arrival inside the branches so that the whole block stays
+within 0.8 ns of skew. Each lane clock gets at most 2.0 ns in the corridor
+and 1.5 ns inside the branch, against 4.6 ns, and its tree spans only the
+lane receiver and the write side of the elastic buffer.
+
+Port budgets
+------------
+
+The core and cfg port budgets (TX reference 3.3 ns in, corrected RX 3.6 ns
+out, AXI 6.5 ns, SYSREF 3.3 ns) count from the mean clock arrival at the
+block's registers, not from the clock pin. The chip's clock tree must
+therefore deliver ``core_clk`` to the DFE and the CPRI framer with the same
+insertion that the block's tree has, which the integration notes give per
+corner. The lane budgets count from the lane clock edge at the pin, since the
+PHY forwards data and clock together.
+
+Power
+=====
+
+The branch has Metal1 rails, Metal5 horizontal stripes that also cross the
+SRAM supply pins on Metal4, and TopMetal1 vertical straps that are its supply
+pins. The top has TopMetal1 vertical and TopMetal2 horizontal straps, with
+TopMetal2 as chip power, and joins each branch's TopMetal1 pins from
+TopMetal2. TopMetal2 lines wider than 5 um keep 5 um of space where they run
+side by side for more than 50 um (the kit's rule TM2.bR). The static IR-drop
+limit of 3% per rail is shared between the levels, 1.5% each, since their
+drops add.
+
+Scan
+====
+
+Every flip-flop is a scan flip-flop. Chains stay inside one clock domain, so
+no lockup latches are needed; no chain is longer than 1,024 flip-flops or ends
+on a synchronizer's first stage. A branch has four core chains and one lane
+chain with their own ports, and the top brings each to its own pins next to
+three core chains and one cfg chain of its own. Clock gates are
+``sg13g2_slgcp_1`` with the test enable on ``scan_en``.
