@@ -172,7 +172,7 @@ Top registers
    * - 0x0040 + 0x10 k
      - ``TX_DELAY{k}``
      - RW
-     - 7:0 D of branch k, 2 to 255
+     - 7:0 D of branch k, 2 to 254
    * - 0x0044 + 0x10 k
      - ``NCO_STEP{k}``
      - RW

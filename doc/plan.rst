@@ -92,7 +92,8 @@ overwriting it.
 
 At strobe J the delay line reads TX sample J - D, where D is ``TX_DELAY``.
 D must be 2 or more, since sample J - 1 can still be on its way into the SRAM
-at strobe J for some valid phases.
+at strobe J for some valid phases, and at most 254, since sample J - 255
+shares its address with sample J + 1, which can already be arriving.
 
 The estimate
 ------------
@@ -162,7 +163,7 @@ mode on the top 20 bits a = phi[31:12]:
    X' = X - d (Y >>> i), Y' = Y + d (X >>> i), z' = z - d A(i), with the
    angle table A = 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652,
    326, 163, 81.
-3. N = (X >>> 2, Y >>> 2), signed 16-bit.
+3. N = (X >>> 2, Y >>> 2), signed 16-bit. X and Y need 18 bits signed.
 
 28141 is 39797 / sqrt(2), so the start vector lies at 45 degrees in its
 quadrant and z turns it to the phase.
@@ -325,11 +326,20 @@ starts one update of the branch, target set and step size named there:
    * for each k: A(t, k) += H(t) * |E(e - t) - T(k)|
    * H_lin = cmul(r(e), conj(N(e))) >>> 14 and A_lin += cmul(H_lin, conj(x(e)))
 
-   The accumulators start at 0 and hold 48 bits.
+   The accumulators start at 0 and hold 48 bits. Q(t) needs 16 bits, H(t)
+   and H_lin 17 bits, and each product added 33 bits, so the sums stay below
+   2^40.
 5. New weights: W'(t, k) = sat16(W(t, k) + (A(t, k) >>> mu)) for each part,
    and W'_lin likewise, where mu is ``LMS_CTRL.mu_shift``.
-6. Write the thresholds of set s and the new weights into the target set,
+6. Write the 3K + 1 words in use of the target set (the threshold words of
+   set s copied whole, and the new weights),
    then request the switch to it, and set ``done``.
+
+The updater reads the weights of set s from the SRAM, so software must not
+rewrite the active set while an update runs. A capture taken while the
+branch's estimate is disabled fits the weights to the raw RX signal; the
+updater does not check for it. For mu of 47 or more, A >>> mu is 0 or -1, so a
+negative sum still moves a weight by one step.
 
 The update steps the weights along the gradient of the residual power, so
 with a step small enough for the signal level the residual PIM power falls at
@@ -377,8 +387,30 @@ significant bit first). The history runs over every received frame, ILAS
 included, so the first user frame is descrambled exactly.
 
 A word with ``lane_valid`` low is missing. In the data state the frame count
-still advances and the frame that uses the missing word is written to the
-buffer marked invalid, so every later sample keeps its place.
+still advances and every frame that depends on the missing word is written to
+the buffer marked invalid, so every later sample keeps its place. A frame
+depends on it if any of its octets, any descrambler history bit that it uses,
+or the octet that restores its last octet came from the missing word; at an
+octet offset other than 0 a word feeds two frames, so one missing word marks
+one to three frames. Octets of a missing word never count as control
+characters. In code group sync a missing word restarts the count of /K/
+words.
+
+A few further rules settle what JESD204B leaves to the receiver.
+
+* If the first octet after code group sync is not /R/, the receiver returns
+  to code group sync.
+* Replacement is undone in every frame from /R/ on, ILAS included, so the
+  first user frame is compared with the last ILAS frame's restored octet.
+* ILAS is sent unscrambled, and its octets as sent enter the descrambler
+  history.
+* ILAS frames are written to the buffer with the valid bit low. Frames 0, 32,
+  64 and 96 carry the multiframe-start bit, so q stays the same throughout.
+* The all-/K/ frame that ends the data state is not written, and the rest of
+  its word is dropped.
+* With scrambling on, a flagged /F/ or /A/ at the last octet of a frame is
+  the data octet 0xFC or 0x7C. A flagged octet elsewhere in a frame, and an
+  unflagged 0xFC, are data.
 
 Elastic buffer (``elastic_buffer``)
 ===================================

@@ -1,0 +1,51 @@
+=================
+Integration notes
+=================
+
+Seaway-PIMC is delivered as the hardened top ``pimc_top``, which contains four
+copies of the hardened branch ``pimc_branch``. These notes give what the chip
+must provide at the block's pins and what comes with the block.
+
+Clocks
+======
+
+``core_clk`` comes from the chip synthesizer at 138.24 MHz. ``cfg_clk`` is
+``core_clk`` divided by 2 in the chip divider, and the block times every path
+between the two as a single-cycle path of one core period with their rising
+edges aligned at the pins. The chip must hold each ``cfg_clk`` rising edge
+within 0.1 ns of the ``core_clk`` rising edge that it was divided from, at
+the block pins and at every corner. The constraints cover that window with
+extra uncertainty on the paths between the two clocks.
+
+The lane clocks come from the PHY's clock recovery and are asynchronous to
+every other clock. Each lane's clock and data run together from the PHY to
+the block's north edge, since the lane budgets count from the lane clock edge
+at the pin (data changes 2.0 to 14.0 ns after it).
+
+Port timing
+===========
+
+The budgets of the TX reference (3.3 ns in), the corrected RX (3.6 ns out),
+the AXI4-Lite bus (6.5 ns in and out) and SYSREF (3.3 ns in) count from the
+mean arrival of the block's clock at its registers, not from the clock pin.
+The chip's clock tree must therefore clock the DFE, the CPRI framer and the
+register bus master with the same insertion delay as the block's own tree.
+That insertion is reported per corner from the routed block and is stated
+here once the block's clock tree is built.
+
+Resets and SYSREF
+=================
+
+Every reset pin is active low and may be asserted and released at any time.
+Each must be held for its minimum length (``core_rst_n`` 24 core cycles,
+``cfg_rst_n`` 8 cfg cycles, ``lane_rst{k}_n`` 8 lane cycles) with its clock
+running, since assertion is synchronized as well as release. SYSREF is
+sampled on ``core_clk``. Its period must be a multiple of 144 core cycles.
+A single pulse also serves.
+
+Views
+=====
+
+``make views`` writes, for each level, the GDS, an abstract LEF, Liberty
+timing views for the slow, typical and fast corners (each written in a
+session of its own), the netlist, SPEF and the SDC of each mode.
