@@ -101,8 +101,11 @@ the read channel is idle, and ``rvalid`` follows.
 * Responses are OKAY (0), SLVERR (2) or DECERR (3).
 * A write with ``wstrb`` other than 4'b1111 has no effect and ends with
   SLVERR.
-* An address outside the map below ends with DECERR. Address bits 1:0 are
-  ignored.
+* An address outside the map below ends with DECERR, which takes precedence
+  over SLVERR. Address bits 1:0 are ignored.
+* A write to a read-only register has no effect and ends with OKAY.
+* After a cfg reset that leaves a branch write running in the core, the next
+  write waits until that one has completed.
 * While the core is in reset, every access except to ``ID``, ``CONFIG`` and
   ``LINK_STATUS`` ends with SLVERR, and writes have no effect.
 * A read and a write accepted in the same cycle on the same register: the

@@ -71,6 +71,11 @@ All timing below is referred to ``core_clk`` rising edges at the block pins.
 * A later ``sysref`` edge that lands on a boundary confirms the count. One
   that does not sets ``sysref_error`` and, only while ``sysref_realign`` is
   set, becomes the new S.
+* No strobe is issued before the first SYSREF edge. At a realigning edge the
+  old count's strobe at that edge is still issued, so strobes stay at least
+  four cycles apart. Multiframe 0 of a new alignment has no strobe 0, so a
+  release at RBD = 0 first comes in multiframe 1, and ``ARRIVAL`` is first
+  taken at B(1).
 
 Every branch datapath unit is a time-multiplexed pipeline that takes one
 sample per strobe, so a branch accepts one sample every four core cycles at
