@@ -409,8 +409,7 @@ A few further rules settle what JESD204B leaves to the receiver.
   first user frame is compared with the last ILAS frame's restored octet.
 * ILAS is sent unscrambled, and its octets as sent enter the descrambler
   history.
-* ILAS frames are written to the buffer with the valid bit low. Frames 0, 32,
-  64 and 96 carry the multiframe-start bit, so q stays the same throughout.
+* ILAS frames are written to the buffer with the valid bit low.
 * The all-/K/ frame that ends the data state is not written, and the rest of
   its word is dropped.
 * With scrambling on, a flagged /F/ or /A/ at the last octet of a frame is
@@ -420,8 +419,7 @@ A few further rules settle what JESD204B leaves to the receiver.
 Elastic buffer (``elastic_buffer``)
 ===================================
 
-The buffer holds 16 words of 34 bits: the sample, a valid bit and a
-multiframe-start bit. The write side runs on ``lane_clk`` and writes one
+The buffer holds 16 words of 33 bits: the sample and a valid bit. The write side runs on ``lane_clk`` and writes one
 word per lane clock from the first ILAS frame on. Its 5-bit write pointer
 counts words modulo 32 and crosses to the core in Gray code through
 ``sync_bit`` stages; the 5-bit read pointer crosses back the same way. Since
@@ -438,7 +436,7 @@ multiframe, where RBD is ``LINK_CTRL.rbd`` (0 to 31). A branch that is not
 released, whose lane is in the data state, takes the release:
 
 * the occupancy o = (synchronized write pointer - q) mod 32 is checked;
-* if 1 <= o <= 16 the read pointer is set to q and the branch is released;
+* if 1 <= o <= 13 the read pointer is set to q and the branch is released;
 * otherwise ``lane_late`` is set and the branch waits for the next release.
 
 A released branch reads one word per strobe. If the buffer is empty at a
@@ -453,10 +451,13 @@ the same latency, whatever cycle a synchronizer resolves on.
 At every LMFC boundary, ``lane_deskew`` records each lane's occupancy in
 ``ARRIVAL``. A lane whose multiframe start arrived k words before the
 boundary reads k, one that arrives k words after it reads 32 - k, within one
-word. Software sets RBD so that (ARRIVAL + RBD) mod 32 lies between 3 and 13
+word. Software sets RBD so that (ARRIVAL + RBD) mod 32 lies between 3 and 12
 for every lane. With lane skew up to six words, the latest lane then has at
-least two words in its buffer at the release and the earliest still has two
-words of room.
+least two words in its buffer at the release and the earliest still has room.
+The upper bound of 13 words at the release, not 16, is there because the
+write side sees the read pointer about two words late and learns of the
+release about three lane clocks late; a release at 14 to 16 words would
+overflow or deliver overwritten words.
 
 Latency budget
 --------------
