@@ -372,9 +372,10 @@ Alignment has three states.
 * Data: from frame 128 after /R/ the receiver delivers user data. Frames are
   counted modulo 32, and frame 0 of each multiframe is marked.
 
-In the data state, a frame whose four octets are all /K/ means that the
-transmitter has restarted. The receiver then sets ``sync_lost`` and returns
-to code group sync. A lane reset also returns it there.
+In the data state or in ILAS, a frame whose four octets are all /K/ means
+that the transmitter has restarted, and the receiver returns to code group
+sync. From the data state it also sets ``sync_lost``. A lane reset also
+returns it there.
 
 Character replacement is undone at the last octet of each frame. With
 scrambling off, an octet flagged /F/ (K28.7, 0xFC) or /A/ (K28.3, 0x7C) is
