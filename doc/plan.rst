@@ -340,8 +340,13 @@ starts one update of the branch, target set and step size named there:
    set s copied whole, and the new weights),
    then request the switch to it, and set ``done``.
 
-The updater reads the weights of set s from the SRAM, so software must not
-rewrite the active set while an update runs. A capture taken while the
+The updater takes the branch, target set, step size and NCO_STEP at start,
+reads the capture once for each of the 2K + 1 weights, and needs one
+multiplier. While an update runs, software must not write set s or the
+target set, nor arm that branch's capture. ``done`` is set when the branch
+takes the switch request, and a rejected update writes nothing. There is no
+time-out: an update whose capture never completes stays busy until a core
+reset. A capture taken while the
 branch's estimate is disabled fits the weights to the raw RX signal; the
 updater does not check for it. For mu of 47 or more, A >>> mu is 0 or -1, so a
 negative sum still moves a weight by one step.
