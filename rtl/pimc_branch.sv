@@ -1,3 +1,10 @@
+// One receive branch of the canceller
+//
+// The TX reference runs through the delay line, CORDIC, threshold bank, FIR
+// bank and NCO, and each estimate waits in the canceller's queue for the RX
+// word that the elastic buffer reads eight strobes later. Every unit takes
+// the sync_* inputs from one register stage here, and the memory port
+// reaches the three SRAMs and the branch registers.
 module pimc_branch #(
   parameter int K = 4
 ) (

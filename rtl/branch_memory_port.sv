@@ -1,0 +1,116 @@
+// Branch memory port
+//
+// The top holds one request on the mem_* pins until it sees mem_ack. We pass
+// SRAM requests to their unit, which serves them in a free cycle and raises
+// its done flag with the read data, and we answer register accesses and the
+// ignored capture writes here one cycle after the request. Acknowledge and
+// read data are built only from the done flags, so they stay low through the
+// branch's core reset.
+module branch_memory_port (
+  input  logic        clk,
+  input  logic        reset_n,
+
+  // request from the top
+  input  logic        mem_req,
+  input  logic        mem_write,
+  input  logic [1:0]  mem_select,
+  input  logic [8:0]  mem_address,
+  input  logic [2:0]  mem_wdata_low,
+  output logic        mem_ack,
+  output logic [31:0] mem_rdata,
+
+  // TX delay line SRAM
+  output logic        tx_req,
+  input  logic        tx_done,
+  input  logic [31:0] tx_rdata,
+
+  // coefficient SRAM
+  output logic        coef_req,
+  input  logic        coef_done,
+  input  logic [31:0] coef_rdata,
+
+  // capture SRAM
+  output logic        capture_req,
+  input  logic        capture_done,
+  input  logic [31:0] capture_rdata,
+
+  // coefficient set switch
+  output logic        switch_req,
+  output logic [2:0]  switch_set,
+  input  logic [2:0]  active_set,
+  input  logic        switch_busy,
+  input  logic [2:0]  requested_set,
+
+  // capture control and status
+  output logic        capture_arm,
+  input  logic        capture_armed,
+  input  logic        capture_running,
+  input  logic        capture_complete,
+  input  logic        capture_invalid,
+  input  logic        capture_set_changed,
+  input  logic [2:0]  capture_set,
+  input  logic [31:0] capture_phase,
+  input  logic [31:0] capture_previous
+);
+
+  // Request decode
+  logic local_request;
+  logic local_start;
+  logic local_done;
+
+  assign tx_req = mem_req && (mem_select == 2'd0);
+  assign coef_req = mem_req && (mem_select == 2'd1);
+  assign capture_req = mem_req && (mem_select == 2'd2) && !mem_write;
+  assign local_request = (mem_select == 2'd3) || ((mem_select == 2'd2) && mem_write);
+  assign local_start = mem_req && local_request && !local_done;
+
+  // Branch registers
+  logic       register_read;
+  logic [1:0] register_index;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      local_done     <= 1'b0;
+      register_read  <= 1'b0;
+      register_index <= 2'd0;
+      switch_req     <= 1'b0;
+      switch_set     <= 3'd0;
+      capture_arm    <= 1'b0;
+    end else begin
+      local_done     <= local_start;
+      register_read  <= local_start && !mem_write && (mem_select == 2'd3) &&
+                        (mem_address[8:2] == 7'd0);
+      register_index <= mem_address[1:0];
+      switch_req     <= local_start && mem_write && (mem_select == 2'd3) &&
+                        (mem_address == 9'd0);
+      switch_set     <= mem_wdata_low;
+      capture_arm    <= local_start && mem_write && (mem_select == 2'd3) &&
+                        (mem_address == 9'd1) && mem_wdata_low[0];
+    end
+  end
+
+  // Register read data
+  logic [31:0] register_value;
+
+  always_comb begin
+    case (register_index)
+      2'd0: register_value = {25'd0, requested_set, switch_busy, active_set};
+      2'd1: register_value = {21'd0, capture_set, 3'd0, capture_set_changed,
+                              capture_invalid, capture_complete, capture_running,
+                              capture_armed};
+      2'd2: register_value = capture_phase;
+      default: register_value = capture_previous;
+    endcase
+  end
+
+  // Acknowledge
+  // The done flags are synchronously reset, and the gate by reset_n also
+  // covers the first cycle of a reset, before they have cleared.
+  assign mem_ack = reset_n && (tx_done || coef_done || capture_done || local_done);
+
+  assign mem_rdata = ({32{tx_done}} & tx_rdata) |
+                     ({32{coef_done}} & coef_rdata) |
+                     ({32{capture_done}} & capture_rdata) |
+                     ({32{register_read}} & register_value);
+
+endmodule

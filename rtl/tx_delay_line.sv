@@ -1,0 +1,305 @@
+// TX reference delay line
+//
+// We number each TX sample from the LMFC and write it into the SRAM at its
+// index modulo 256, then read sample J' - D at every strobe J' and hand it
+// down the estimate pipeline with the tags of strobe J'.
+// The number of a sample is settled six cycles after the pin register takes
+// it, since the start of multiframe 0 is only known when align arrives with
+// strobe 1. The port gets every SRAM cycle that the read and the sample
+// writes leave free.
+module tx_delay_line (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        scan_en,
+
+  // TX reference at the branch pins
+  input  logic [31:0] txref_data,
+  input  logic        txref_valid,
+
+  // sample timing
+  input  logic        strobe,
+  input  logic        frame0,
+  input  logic        align,
+
+  // settings and the bank to tag a strobe with
+  input  logic [7:0]  tx_delay,
+  input  logic        tx_enable,
+  input  logic        strobe_bank,
+  input  logic [2:0]  strobe_set,
+
+  // delayed reference and its tags
+  output logic        reference_valid,
+  output logic [31:0] reference,
+  output logic        sample_bank,
+  output logic [2:0]  sample_set,
+  output logic        sample_enable,
+
+  // memory port
+  input  logic        port_req,
+  input  logic        port_write,
+  input  logic [7:0]  port_address,
+  input  logic [31:0] port_wdata,
+  output logic        port_done,
+  output logic [31:0] port_rdata
+);
+
+  // Pin registers
+  logic        pin_valid;
+  logic [31:0] pin_data;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      pin_valid <= 1'b0;
+    else
+      pin_valid <= txref_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (txref_valid)
+      pin_data <= txref_data;
+  end
+
+  // Older sample awaiting its number
+  logic        hold_clk;
+  logic [31:0] hold_data;
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (txref_valid),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data <= pin_data;
+  end
+
+  // Valid and frame0 history
+  logic [5:1] valid_history;
+  logic [4:1] frame0_history;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      valid_history  <= '0;
+      frame0_history <= '0;
+    end else begin
+      valid_history  <= {valid_history[4:1], pin_valid};
+      frame0_history <= {frame0_history[3:1], frame0};
+    end
+  end
+
+  // Sample numbering
+  // Both marks below refer to the LMFC boundary at the pin edge six cycles
+  // back, which is when the sample in valid_history[5] was taken.
+  logic       boundary;
+  logic [2:0] multiframe;
+  logic [2:0] multiframe_next;
+  logic [4:0] position;
+  logic [4:0] position_base;
+  logic       sample_due;
+  logic       newer_sample;
+
+  assign boundary = frame0_history[4] || align;
+  assign position_base = boundary ? 5'd0 : position;
+  assign sample_due = valid_history[5];
+
+  // A sample moves from pin_data to hold_data when the next one arrives, so
+  // a newer valid in the history means that ours now sits in hold_data.
+  assign newer_sample = |{valid_history[4:1], pin_valid};
+
+  always_comb begin
+    if (align)
+      multiframe_next = 3'd0;
+    else if (frame0_history[4])
+      multiframe_next = multiframe + 3'd1;
+    else
+      multiframe_next = multiframe;
+  end
+
+  // Until the first alignment there is no LMFC, and we let the samples run
+  // through all 256 addresses, so that the first strobes find recent samples
+  // in the SRAM instead of words that were never written.
+  logic aligned;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      aligned    <= 1'b0;
+      multiframe <= 3'd0;
+      position   <= 5'd0;
+    end else begin
+      aligned <= aligned || align;
+      if (sample_due && position_base == 5'd31 && !aligned) begin
+        multiframe <= multiframe_next + 3'd1;
+        position   <= 5'd0;
+      end else begin
+        multiframe <= multiframe_next;
+        if (sample_due && position_base != 5'd31)
+          position <= position_base + 5'd1;
+        else
+          position <= position_base;
+      end
+    end
+  end
+
+  // Strobe index and read slot
+  logic [7:0] strobe_index;
+  logic [4:1] strobe_history;
+  logic       read_slot;
+  logic       tag_bank;
+  logic [2:0] tag_set;
+  logic       tag_enable;
+
+  assign read_slot = strobe_history[1];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      strobe_index   <= 8'd0;
+      strobe_history <= '0;
+      tag_bank       <= 1'b0;
+      tag_set        <= 3'd0;
+      tag_enable     <= 1'b0;
+    end else begin
+      strobe_history <= {strobe_history[3:1], strobe};
+      if (strobe) begin
+        strobe_index <= align ? 8'd1 : strobe_index + 8'd1;
+        tag_bank     <= strobe_bank;
+        tag_set      <= strobe_set;
+        tag_enable   <= tx_enable;
+      end
+    end
+  end
+
+  // SRAM arbitration
+  // The strobe read always wins. A waiting port access goes before a sample
+  // write, which can afford it: the port takes at most one cycle in five, so
+  // a write is at most two cycles late, and that is still before the read of
+  // its sample at D = 2 for every valid phase.
+  logic       port_busy;
+  logic       port_start;
+  logic       write_request;
+  logic       write_start;
+  logic       write_pending;
+  logic [7:0] write_address;
+  logic [7:0] write_target;
+  logic       write_in_hold;
+  logic       write_from_hold;
+  logic [31:0] write_data;
+
+  assign port_start = port_req && !port_busy && !read_slot;
+  assign write_request = sample_due || write_pending;
+  assign write_start = write_request && !read_slot && !port_start;
+  assign write_target = sample_due ? {multiframe_next, position_base} : write_address;
+  assign write_from_hold = sample_due ? newer_sample : (write_in_hold || pin_valid);
+  assign write_data = write_from_hold ? hold_data : pin_data;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pending <= 1'b0;
+      write_address <= 8'd0;
+      write_in_hold <= 1'b0;
+    end else begin
+      write_pending <= write_request && !write_start;
+      write_address <= write_target;
+      write_in_hold <= write_from_hold;
+    end
+  end
+
+  // SRAM control registers
+  logic        sram_enable;
+  logic        sram_write;
+  logic [7:0]  sram_address;
+  logic [31:0] sram_wdata;
+  logic [31:0] sram_rdata;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sram_enable  <= 1'b0;
+      sram_write   <= 1'b0;
+      sram_address <= 8'd0;
+      sram_wdata   <= 32'd0;
+    end else begin
+      sram_enable <= read_slot || port_start || write_start;
+      sram_write  <= (port_start && port_write) || write_start;
+      if (read_slot)
+        sram_address <= strobe_index - tx_delay;
+      else if (port_start)
+        sram_address <= port_address;
+      else if (write_start)
+        sram_address <= write_target;
+      if (port_start)
+        sram_wdata <= port_wdata;
+      else if (write_start)
+        sram_wdata <= write_data;
+    end
+  end
+
+  sram_256x32 u_tx_sram (
+    .clk     (clk),
+    .enable  (sram_enable),
+    .write   (sram_write),
+    .address (sram_address),
+    .wdata   (sram_wdata),
+    .rdata   (sram_rdata)
+  );
+
+  // Reference capture
+  // The macro output goes straight into gated flops, so that no enable mux
+  // sits in its short path. The gate also opens in reset to clear the tags.
+  logic reference_clk;
+
+  clock_gate u_reference_gate (
+    .clk         (clk),
+    .enable      (strobe_history[3] || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (reference_clk)
+  );
+
+  always_ff @(posedge reference_clk) begin
+    reference <= sram_rdata;
+  end
+
+  always_ff @(posedge reference_clk) begin
+    if (!reset_n) begin
+      sample_bank   <= 1'b0;
+      sample_set    <= 3'd0;
+      sample_enable <= 1'b0;
+    end else begin
+      sample_bank   <= tag_bank;
+      sample_set    <= tag_set;
+      sample_enable <= tag_enable;
+    end
+  end
+
+  assign reference_valid = strobe_history[4];
+
+  // Port access
+  logic port_issued;
+  logic port_returning;
+  logic port_clk;
+
+  assign port_busy = port_issued || port_returning || port_done;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      port_issued    <= 1'b0;
+      port_returning <= 1'b0;
+      port_done      <= 1'b0;
+    end else begin
+      port_issued    <= port_start;
+      port_returning <= port_issued;
+      port_done      <= port_returning;
+    end
+  end
+
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_returning),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_rdata <= sram_rdata;
+  end
+
+endmodule
