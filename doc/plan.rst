@@ -267,10 +267,11 @@ all reset by the branch's synchronized ``core_rst_n``.
    * - ``strobe``, ``frame0``, ``align``, ``release``
      - input registers, all units
      - the ``sync_*`` inputs registered at E + 1
-   * - ``reference_valid``, ``reference``, ``reference_previous``
+   * - ``reference_valid``, ``reference``
      - ``tx_delay_line``, ``cordic`` and ``fir_bank``
-     - TX samples J' - D and J' - D - 1 of strobe J', one pulse a strobe at a
-       fixed number of cycles after ``strobe``
+     - TX sample J' - D of strobe J', one pulse a strobe at a fixed number of
+       cycles after ``strobe``; the previous tap's terms are kept by the
+       units that use them
    * - ``sample_bank``, ``sample_set``, ``sample_enable``
      - ``coef_store`` and ``tx_delay_line``, estimate pipeline
      - the active bank, its set number and ``ctl_tx_enable``, taken at

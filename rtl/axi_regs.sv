@@ -5,7 +5,7 @@
 // that the core reads is cleared by the core reset alone, and each cfg pulse
 // meets an edge detect on the core side so that it acts once.
 module axi_regs #(
-  parameter int K = 4
+  parameter int K = pimc_config::THRESHOLDS
 ) (
   input  logic             cfg_clk,
   input  logic             cfg_reset_n,

@@ -6,7 +6,7 @@
 // writing its new weight into the target set. The update then requests the
 // switch to that set through COEF_CTRL.
 module lms_updater #(
-  parameter int K = 4
+  parameter int K = pimc_config::THRESHOLDS
 ) (
   input  logic        core_clk,
   input  logic        core_reset_n,

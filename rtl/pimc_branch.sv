@@ -6,7 +6,7 @@
 // the sync_* inputs from one register stage here, and the memory port
 // reaches the three SRAMs and the branch registers.
 module pimc_branch #(
-  parameter int K = 4
+  parameter int K = pimc_config::THRESHOLDS
 ) (
   // clocks and resets
   input  logic        core_clk,
