@@ -417,8 +417,8 @@ A few further rules settle what JESD204B leaves to the receiver.
 * ILAS is sent unscrambled, and its octets as sent enter the descrambler
   history.
 * ILAS frames are written to the buffer with the valid bit low.
-* The all-/K/ frame that ends the data state is not written, and the rest of
-  its word is dropped.
+* The all-/K/ frame that ends ILAS or the data state is not written, and the
+  rest of its word is dropped.
 * With scrambling on, a flagged /F/ or /A/ at the last octet of a frame is
   the data octet 0xFC or 0x7C. A flagged octet elsewhere in a frame, and an
   unflagged 0xFC, are data.

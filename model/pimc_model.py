@@ -689,10 +689,12 @@ class LaneReceiver:
     """JESD204B lane receiver at F = 4, K = 32, fed one PHY word at a time.
     It finds code group sync and the /R/ that fixes where frames start, counts
     frames from /R/, and from frame 128 delivers user frames with character
-    replacement undone and, when set, descrambling. Octets of a missing word
-    are tracked as unknown, and every user frame that depends on one, through
-    its own octets, the descrambler history or the restored last octet, is
-    delivered invalid."""
+    replacement undone and, when set, descrambling. A frame of four /K/ in
+    ILAS or in the data state returns it to code group sync, and in the data
+    state it also counts as a sync loss. Octets of a missing word are tracked
+    as unknown, and every user frame that depends on one, through its own
+    octets, the descrambler history or the restored last octet, is delivered
+    invalid."""
 
     def __init__(self, scramble):
         self.scramble = scramble
@@ -751,8 +753,9 @@ class LaneReceiver:
 
     def _frame(self, octets):
         user = self.frame_index >= ILAS_FRAMES
-        if user and all(value == CONTROL_K and control for value, control, _ in octets):
-            self.sync_lost += 1
+        if all(value == CONTROL_K and control for value, control, _ in octets):
+            if user:
+                self.sync_lost += 1
             self.reset()
             return None
 

@@ -77,7 +77,7 @@ def test_lms_files_match_the_model():
 
 def test_lane_files_decode_to_their_frames():
     names = [p.name[len("lane_"):-len("_phy.hex")] for p in CASES.glob("lane_*_phy.hex")]
-    assert len(names) == 11
+    assert len(names) == 12
     for name in names:
         scramble = "_s1" in name or name.startswith("s1")
         receiver = model.LaneReceiver(scramble)

@@ -626,6 +626,37 @@ def test_lane_restart_sets_sync_lost_and_realigns():
         assert all(f.valid for f in frames if f.user)
 
 
+def test_lane_restart_in_ilas_realigns_without_sync_lost():
+    # Cut points count octets from /R/, so 361 ends the ILAS inside frame 90
+    # and 508 replaces its last frame by /K/.
+    rng = random.Random(38)
+    ilas_octets = 4 * model.ILAS_FRAMES
+    for scramble in (False, True):
+        for first_offset, second_offset in itertools.product(range(4), repeat=2):
+            for cut in (4, 124, 128, 361, 508):
+                transmitter = model.LaneTransmitter(scramble)
+                octets = [(rng.randrange(256), bool(rng.getrandbits(1))) for _ in range(7)]
+                octets += model.start_link(transmitter, len(octets), first_offset)
+                del octets[len(octets) - ilas_octets + cut:]
+                octets += model.start_link(transmitter, len(octets), second_offset, sync_words=8)
+                samples = []
+                for sample in lane_samples(rng, transmitter, 60):
+                    samples.append(sample)
+                    octets += transmitter.frame(sample)
+                receiver, frames = receive(model.words_from_octets(octets), scramble)
+                case = (scramble, first_offset, second_offset, cut)
+                assert receiver.sync_lost == 0, case
+                assert receiver.link == 1, case
+                assert receiver.state == model.STATE_DATA, case
+                first = [f for f in frames if f.link == 0]
+                second = [f for f in frames if f.link == 1]
+                assert [f.index for f in first] == list(range((cut + 3) // 4)), case
+                assert not any(f.user for f in first), case
+                assert [f.index for f in second] == list(range(model.ILAS_FRAMES + len(samples))), case
+                assert [f.sample for f in second if f.user] == samples, case
+                assert all(f.valid for f in second if f.user), case
+
+
 def test_lane_needs_four_k_words_and_an_r():
     rng = random.Random(36)
     transmitter = model.LaneTransmitter(False)

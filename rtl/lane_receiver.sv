@@ -145,6 +145,8 @@ module lane_receiver (
   assign frame_control = frame_charisk & frame_present;
 
   // Transmitter restart
+  // A frame of four /K/ ends ILAS as well as the data state, and only the
+  // data state reports it as a sync loss.
   logic frame_all_k;
   logic restart;
 
@@ -153,7 +155,7 @@ module lane_receiver (
                      & (frame_data[23:16] == CONTROL_K)
                      & (frame_data[15:8] == CONTROL_K)
                      & (frame_data[7:0] == CONTROL_K);
-  assign restart = (state == DATA) & frame_all_k;
+  assign restart = (state != CODE_GROUP_SYNC) & frame_all_k;
 
   // Character replacement
   logic [7:0] last_octet;
@@ -226,7 +228,9 @@ module lane_receiver (
         end
         ALIGNMENT: begin
           frame_count <= frame_count + 7'd1;
-          if (frame_count == 7'd127)
+          if (restart)
+            state <= CODE_GROUP_SYNC;
+          else if (frame_count == 7'd127)
             state <= DATA;
         end
         default: begin
@@ -258,6 +262,6 @@ module lane_receiver (
   assign write_valid = (state == DATA) & ~frame_unknown;
   assign write_start = frame_count[4:0] == 5'd0;
   assign data_state = state == DATA;
-  assign sync_lost = restart;
+  assign sync_lost = restart & (state == DATA);
 
 endmodule

@@ -426,6 +426,29 @@ def write_lanes(directory):
         if receiver.sync_lost != 1 or receiver.link != 1:
             raise AssertionError("lane restart: expected one sync_lost and a second alignment")
 
+    # restart in ILAS, first inside frame 50, then at the last ILAS frame
+    rng = random.Random(430)
+    transmitter = model.LaneTransmitter(False)
+    octets = model.start_link(transmitter, 0, 1)
+    del octets[len(octets) - 4 * model.ILAS_FRAMES + 202:]
+    octets += model.start_link(transmitter, len(octets), 2, sync_words=8)
+    del octets[len(octets) - 4:]
+    octets += model.start_link(transmitter, len(octets), 3, sync_words=8)
+    samples = []
+    for sample in lane_user_samples(rng, transmitter, 70):
+        samples.append(sample)
+        octets += transmitter.frame(sample)
+    receiver, frames = write_lane(directory, "ilas_restart", [
+        "scrambling off: link at offset 1 whose ILAS stops two octets into frame 50, /K/, a link at"
+        " offset 2 whose last ILAS frame is /K/, /K/, then a link at offset 3 with 70 user frames;",
+        "expected: no sync_lost, links 0 and 1 end in ILAS, link 2 delivers the user frames",
+    ], model.words_from_octets(octets), False)
+    ilas_ends = [sum(f.link == link for f in frames) for link in (0, 1)]
+    user = [f for f in frames if f.user]
+    if receiver.sync_lost != 0 or receiver.link != 2 or ilas_ends != [51, 127] \
+            or any(f.link != 2 or not f.valid for f in user) or [f.sample for f in user] != samples:
+        raise AssertionError("lane ilas_restart: expected two restarts in ILAS, no sync_lost and link 2")
+
     # code group sync that is too short, then a wrong character after /K/
     rng = random.Random(420)
     transmitter = model.LaneTransmitter(False)
