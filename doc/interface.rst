@@ -79,11 +79,11 @@ sees 20 fF.
      - in
      -
      - scan shift enable and test mode; 0 in functional mode
-   * - ``scan_in[23:0]``, ``scan_out[23:0]``
+   * - ``scan_in[27:0]``, ``scan_out[27:0]``
      - in/out
      - chain clock
-     - chains 0 to 19: branch b chain c at 5 b + c (c = 4 on
-       ``lane_clk{b}``); 20 to 22 top ``core_clk`` chains; 23 top
+     - chains 0 to 23: branch b chain c at 6 b + c (c = 5 on
+       ``lane_clk{b}``); 24 to 26 top ``core_clk`` chains; 27 top
        ``cfg_clk`` chain
 
 ``rxout{k}_data`` holds its last value between valid cycles. While
@@ -315,8 +315,8 @@ All ports other than the lane and scan ports are on ``core_clk``.
    * - ``ctl_link_enable``, ``ctl_tx_enable``, ``ctl_scramble_enable``,
        ``ctl_tx_delay``, ``ctl_nco_step``
      - static settings
-   * - ``scan_en``, ``scan_mode``, ``scan_in[4:0]``, ``scan_out[4:0]``
-     - chains 0 to 3 on ``core_clk``, 4 on ``lane_clk``
+   * - ``scan_en``, ``scan_mode``, ``scan_in[5:0]``, ``scan_out[5:0]``
+     - chains 0 to 4 on ``core_clk``, 5 on ``lane_clk``
 
 Memory port handshake: the top raises ``mem_req`` with the other request
 fields and holds them until the cycle in which ``mem_ack`` is high. It then

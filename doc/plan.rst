@@ -606,7 +606,8 @@ Scan
 
 Every flip-flop is a scan flip-flop. Chains stay inside one clock domain, so
 no lockup latches are needed; no chain is longer than 1,024 flip-flops or ends
-on a synchronizer's first stage. A branch has four core chains and one lane
-chain with their own ports, and the top brings each to its own pins next to
+on a synchronizer's first stage. A branch has five core chains and one lane
+chain with their own ports (the first full-size synthesis has about 4,500 core
+flip-flops a branch, which four chains of 1,024 cannot hold), and the top brings each to its own pins next to
 three core chains and one cfg chain of its own. Clock gates are
 ``sg13g2_slgcp_1`` with the test enable on ``scan_en``.

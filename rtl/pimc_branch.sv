@@ -60,11 +60,11 @@ module pimc_branch #(
   input  logic [7:0]  ctl_tx_delay,
   input  logic [31:0] ctl_nco_step,
 
-  // scan: chains 0 to 3 on core_clk, chain 4 on lane_clk
+  // scan: chains 0 to 4 on core_clk, chain 5 on lane_clk
   input  logic        scan_en,
   input  logic        scan_mode,
-  input  logic [4:0]  scan_in,
-  output logic [4:0]  scan_out
+  input  logic [5:0]  scan_in,
+  output logic [5:0]  scan_out
 );
 
   // The coefficient bank of a sample is read until cycle 14 after its
@@ -450,6 +450,6 @@ module pimc_branch #(
   );
 
   // Scan chains are stitched by the flow
-  assign scan_out = 5'd0;
+  assign scan_out = 6'd0;
 
 endmodule

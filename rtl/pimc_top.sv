@@ -70,12 +70,12 @@ module pimc_top (
   // SYSREF, core_clk
   input  logic        sysref,
 
-  // scan: 0 to 19 are the branch chains (branch b, chain c at 5*b+c),
-  // 20 to 22 the top's core_clk chains, 23 its cfg_clk chain
+  // scan: 0 to 23 are the branch chains (branch b, chain c at 6*b+c),
+  // 24 to 26 the top's core_clk chains, 27 its cfg_clk chain
   input  logic        scan_en,
   input  logic        scan_mode,
-  input  logic [23:0] scan_in,
-  output logic [23:0] scan_out
+  input  logic [27:0] scan_in,
+  output logic [27:0] scan_out
 );
 
   // The branches take their resets straight from the pins and synchronize
@@ -330,8 +330,8 @@ module pimc_top (
     .ctl_nco_step        (nco_step[0]),
     .scan_en             (scan_en),
     .scan_mode           (scan_mode),
-    .scan_in             (scan_in[4:0]),
-    .scan_out            (scan_out[4:0])
+    .scan_in             (scan_in[5:0]),
+    .scan_out            (scan_out[5:0])
   );
 
   // Branch 1
@@ -374,8 +374,8 @@ module pimc_top (
     .ctl_nco_step        (nco_step[1]),
     .scan_en             (scan_en),
     .scan_mode           (scan_mode),
-    .scan_in             (scan_in[9:5]),
-    .scan_out            (scan_out[9:5])
+    .scan_in             (scan_in[11:6]),
+    .scan_out            (scan_out[11:6])
   );
 
   // Branch 2
@@ -418,8 +418,8 @@ module pimc_top (
     .ctl_nco_step        (nco_step[2]),
     .scan_en             (scan_en),
     .scan_mode           (scan_mode),
-    .scan_in             (scan_in[14:10]),
-    .scan_out            (scan_out[14:10])
+    .scan_in             (scan_in[17:12]),
+    .scan_out            (scan_out[17:12])
   );
 
   // Branch 3
@@ -462,11 +462,11 @@ module pimc_top (
     .ctl_nco_step        (nco_step[3]),
     .scan_en             (scan_en),
     .scan_mode           (scan_mode),
-    .scan_in             (scan_in[19:15]),
-    .scan_out            (scan_out[19:15])
+    .scan_in             (scan_in[23:18]),
+    .scan_out            (scan_out[23:18])
   );
 
   // The flow stitches the top's own chains onto these ports.
-  assign scan_out[23:20] = 4'd0;
+  assign scan_out[27:24] = 4'd0;
 
 endmodule

@@ -1,0 +1,192 @@
+# Seaway-PIMC implementation flow, one checkpoint a stage for each level
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+# K overrides the RTL's pimc_config::THRESHOLDS, for the trial sweep only
+K ?=
+THREADS ?= 8
+BUILD_ROOT ?= build
+RTL_DIR ?= rtl
+RTL_FILES ?= $(wildcard $(RTL_DIR)/*.sv)
+
+# Kit
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export PLATFORM
+export TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+export CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+export CELL_LIB_SLOW := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export CELL_LIB_TYPICAL := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export CELL_LIB_FAST := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+export THREADS
+export FLOW_DIR := flow
+
+SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+# The SRAM views come from the kit itself: the flow platform's copy of the
+# 256x64 Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF.
+SRAM_LEFS := $(foreach m,$(SRAMS),$(SRAM_KIT)/lef/$(m).lef)
+SRAM_LIBS_SLOW := $(foreach m,$(SRAMS),$(SRAM_KIT)/lib/$(m)_slow_1p08V_125C.lib)
+SRAM_LIBS_TYPICAL := $(foreach m,$(SRAMS),$(SRAM_KIT)/lib/$(m)_typ_1p20V_25C.lib)
+SRAM_LIBS_FAST := $(foreach m,$(SRAMS),$(SRAM_KIT)/lib/$(m)_fast_1p32V_m55C.lib)
+
+# Branch partition
+BRANCH := $(BUILD_ROOT)/pimc_branch
+BRANCH_VIEWS := $(BRANCH)/views
+pimc_branch_PARAMETERS := $(if $(K),K=$(K))
+pimc_branch_RTL_FILES := $(RTL_FILES)
+pimc_branch_BLACKBOX_LIBS :=
+pimc_branch_MACRO_LEFS := $(SRAM_LEFS)
+pimc_branch_MACRO_LIBS_SLOW := $(SRAM_LIBS_SLOW)
+pimc_branch_MACRO_LIBS_TYPICAL := $(SRAM_LIBS_TYPICAL)
+pimc_branch_MACRO_LIBS_FAST := $(SRAM_LIBS_FAST)
+pimc_branch_CLOCK_PERIOD_PS := 7234
+
+# Top, with the placed branch as a hard macro
+TOP := $(BUILD_ROOT)/pimc_top
+pimc_top_PARAMETERS :=
+pimc_top_RTL_FILES := $(filter-out $(RTL_DIR)/pimc_branch.sv,$(RTL_FILES))
+pimc_top_BLACKBOX_LIBS := $(BRANCH_VIEWS)/pimc_branch_slow.lib
+pimc_top_MACRO_LEFS := $(BRANCH_VIEWS)/pimc_branch.lef
+pimc_top_MACRO_LIBS_SLOW := $(BRANCH_VIEWS)/pimc_branch_slow.lib
+pimc_top_MACRO_LIBS_TYPICAL := $(BRANCH_VIEWS)/pimc_branch_typical.lib
+pimc_top_MACRO_LIBS_FAST := $(BRANCH_VIEWS)/pimc_branch_fast.lib
+pimc_top_MACROS := $(pimc_top_MACRO_LEFS) $(pimc_top_MACRO_LIBS_SLOW) $(pimc_top_MACRO_LIBS_FAST)
+pimc_top_CLOCK_PERIOD_PS := 7234
+
+# Environment of every tool run for level $(1)
+level_env = DESIGN=$(1) \
+  OUT_DIR=$(BUILD_ROOT)/$(1) \
+  REPORT_DIR=$(BUILD_ROOT)/$(1)/reports \
+  PARAMETERS="$($(1)_PARAMETERS)" \
+  MACRO_LEFS="$($(1)_MACRO_LEFS)" \
+  MACRO_LIBS_SLOW="$($(1)_MACRO_LIBS_SLOW)" \
+  MACRO_LIBS_TYPICAL="$($(1)_MACRO_LIBS_TYPICAL)" \
+  MACRO_LIBS_FAST="$($(1)_MACRO_LIBS_FAST)" \
+  CLOCK_PERIOD_PS=$($(1)_CLOCK_PERIOD_PS) \
+  SDC_FUNC=constraints/$(1).func.sdc \
+  SDC_SHIFT=constraints/$(1).shift.sdc
+
+# Every OpenROAD stage reads these
+STAGE_INPUTS = $(FLOW_DIR)/open.tcl $(FLOW_DIR)/%.settings.tcl constraints/%.func.sdc
+
+# One OpenROAD stage: reads the previous checkpoint, writes its own
+define openroad_stage
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@echo "$(1): $< -> $@"
+	@$(call level_env,$*) IN_DB=$< OUT_DB=$@ \
+	  openroad -no_init -exit -threads $(THREADS) $(FLOW_DIR)/$(1).tcl 2>&1 | tee $(@D)/logs/$(notdir $(basename $@)).log
+endef
+
+.PHONY: all branch top ci synth-sweep $(foreach k,$(SWEEP_K),sweep-k$(k)) ci-flow check-floorplan check-floorplan-top early-branch early-top clean-branch clean-top
+
+all: branch top
+
+branch: $(BRANCH)/reports/summary.txt $(BRANCH_VIEWS)/pimc_branch.lef $(foreach corner,slow typical fast,$(BRANCH_VIEWS)/pimc_branch_$(corner).lib)
+top: $(TOP)/reports/summary.txt
+
+# Synthesis
+# Hardened blocks are black boxes by their Liberty view.
+.SECONDEXPANSION:
+$(BUILD_ROOT)/%/1_synth.v: $$($$*_RTL_FILES) $$($$*_BLACKBOX_LIBS) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@echo "synth: $@"
+	@$(call level_env,$*) RTL_FILES="$($*_RTL_FILES)" SRAM_LIBS="$(SRAM_LIBS_SLOW)" \
+	  BLACKBOX_LIBS="$($*_BLACKBOX_LIBS)" \
+	  yosys -c $(FLOW_DIR)/synth.tcl 2>&1 | tee $(@D)/logs/1_synth.log > /dev/null
+	tclsh $(FLOW_DIR)/synth_summary.tcl $(@D)/synth_stat.json $(CELL_LIB_SLOW) | tee $(@D)/reports/synth_summary.txt
+
+# Floorplan: outline, macros, pins and tracks
+$(BUILD_ROOT)/%/2_floorplan.odb: $(BUILD_ROOT)/%/1_synth.v $(FLOW_DIR)/%.floorplan.tcl $(STAGE_INPUTS)
+	$(call openroad_stage,$*.floorplan)
+
+# Scan flip-flops, ahead of the grid
+$(BUILD_ROOT)/%/3_scan_replace.odb: $(BUILD_ROOT)/%/2_floorplan.odb $(FLOW_DIR)/scan_replace.tcl $(STAGE_INPUTS)
+	$(call openroad_stage,scan_replace)
+
+# Power grid
+$(BUILD_ROOT)/%/4_pdn.odb: $(BUILD_ROOT)/%/3_scan_replace.odb $(FLOW_DIR)/%.pdn.tcl $(STAGE_INPUTS)
+	$(call openroad_stage,$*.pdn)
+
+# Global placement
+$(BUILD_ROOT)/%/5_global_place.odb: $(BUILD_ROOT)/%/4_pdn.odb $(FLOW_DIR)/global_place.tcl $(STAGE_INPUTS)
+	$(call openroad_stage,global_place)
+
+# Scan chains by location
+$(BUILD_ROOT)/%/6_scan_stitch.odb: $(BUILD_ROOT)/%/5_global_place.odb $(FLOW_DIR)/scan_stitch.tcl $(STAGE_INPUTS)
+	$(call openroad_stage,scan_stitch)
+
+# Electrical repair and timing-driven placement
+$(BUILD_ROOT)/%/7_resize.odb: $(BUILD_ROOT)/%/6_scan_stitch.odb $(FLOW_DIR)/resize.tcl $(STAGE_INPUTS)
+	$(call openroad_stage,resize)
+
+# Detailed placement
+$(BUILD_ROOT)/%/8_detail_place.odb: $(BUILD_ROOT)/%/7_resize.odb $(FLOW_DIR)/detail_place.tcl $(STAGE_INPUTS)
+	$(call openroad_stage,detail_place)
+
+# Reports after placement
+$(BUILD_ROOT)/%/reports/summary.txt: $(BUILD_ROOT)/%/8_detail_place.odb $(FLOW_DIR)/report.tcl $(STAGE_INPUTS)
+	@echo "report: $<"
+	@$(call level_env,$*) IN_DB=$< \
+	  openroad -no_init -exit -threads $(THREADS) $(FLOW_DIR)/report.tcl 2>&1 | tee $(BUILD_ROOT)/$*/logs/report.log
+
+# Later stages (clock tree, routing, fill, GDS) read 8_detail_place.odb.
+
+# Branch views for the top: abstract LEF, then one Liberty model a corner,
+# each in a session of its own
+$(BRANCH_VIEWS)/pimc_branch.lef: $(BRANCH)/8_detail_place.odb $(FLOW_DIR)/abstract.tcl
+	@mkdir -p $(@D) $(BRANCH)/logs
+	@echo "abstract: $< -> $@"
+	@$(call level_env,pimc_branch) IN_DB=$< OUT_LEF=$@ \
+	  openroad -no_init -exit -threads $(THREADS) $(FLOW_DIR)/abstract.tcl 2>&1 | tee $(BRANCH)/logs/abstract.log
+
+$(BRANCH_VIEWS)/pimc_branch_%.lib: $(BRANCH)/8_detail_place.odb $(FLOW_DIR)/timing_model.tcl constraints/pimc_branch.func.sdc
+	@mkdir -p $(@D) $(BRANCH)/logs
+	@echo "timing model, $* corner: $< -> $@"
+	@$(call level_env,pimc_branch) IN_DB=$< OUT_LIB=$@ CORNER=$* \
+	  openroad -no_init -exit -threads $(THREADS) $(FLOW_DIR)/timing_model.tcl 2>&1 | tee $(BRANCH)/logs/timing_model_$*.log
+
+# The top is placed with the branch's views
+$(TOP)/2_floorplan.odb: $(pimc_top_MACROS)
+
+# Trial synthesis of the branch at every accepted K (make -j4 synth-sweep)
+SWEEP_K := 3 4 5 6
+synth-sweep: $(foreach k,$(SWEEP_K),sweep-k$(k))
+	grep -H . $(BRANCH)/sweep/k*/pimc_branch/reports/synth_summary.txt
+
+sweep-k%:
+	$(MAKE) --no-print-directory BUILD_ROOT=$(BRANCH)/sweep/k$* K=$* $(BRANCH)/sweep/k$*/pimc_branch/1_synth.v
+
+# CI: the branch through global placement and scan stitching, whose stages
+# stop on a constraint that matches nothing, an unconstrained endpoint or a
+# supply pin off the grid, then the floorplan and scan check, and the early
+# sign-off run of each level
+ci: ci-flow early-branch early-top
+
+ci-flow: check-floorplan
+
+check-floorplan: $(BRANCH)/6_scan_stitch.odb scripts/check_floorplan.tcl
+	LEVEL=pimc_branch DATABASE=$< \
+	  openroad -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl 2>&1 | tee $(BRANCH)/logs/check_floorplan.log
+
+check-floorplan-top: $(TOP)/8_detail_place.odb scripts/check_floorplan.tcl
+	LEVEL=pimc_top DATABASE=$< \
+	  openroad -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/logs/check_floorplan.log
+
+# Constraints and taps by the sign-off command, on the placed branch and on
+# the top's netlist
+early-branch: $(BRANCH)/6_scan_stitch.odb
+	signoff run signoff/pimc_branch.toml --early $<
+
+early-top: $(TOP)/1_synth.v
+	signoff run signoff/pimc_top.toml --early $<
+
+clean-branch:
+	rm -rf $(BRANCH)
+
+clean-top:
+	rm -rf $(TOP)

@@ -1,0 +1,68 @@
+# Seaway-PIMC top level, with the hardened branch placed four times
+include = "signoff/pimc_top.limits.toml"
+design = "design.json"
+
+# cfg_clk is core_clk divided by 2 in the chip, with rising edges aligned
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/pimc_top/1_synth.v"
+odb = "build/pimc_top/final.odb"
+gds = "build/pimc_top/final.gds"
+
+[[macro]]
+name = "pimc_branch"
+lef = "build/pimc_branch/views/pimc_branch.lef"
+gds = "build/pimc_branch/final.gds"
+lib = { slow = "build/pimc_branch/views/pimc_branch_slow.lib", typical = "build/pimc_branch/views/pimc_branch_typical.lib", fast = "build/pimc_branch/views/pimc_branch_fast.lib" }
+
+# The SRAMs inside the branch, as at the branch's own level
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pimc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pimc_top.shift.sdc"]
+
+# Scan ports carry no data in functional mode but stay timed there, with
+# 2 ns at the pins for chains on core_clk and cfg_clk and 10 ns for the
+# branches' lane chains.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# The top's own chains (20 to 23) are stitched after placement onto the RTL's
+# scan ports, whose outputs the RTL ties low.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own scan chains are stitched onto the RTL's scan ports after global placement"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n", "lane_rst0_n", "lane_rst1_n", "lane_rst2_n", "lane_rst3_n"]
+modes = ["func"]
+reason = "reset pins, asynchronous, each taken through reset_sync here or inside the branches"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n", "lane_rst0_n", "lane_rst1_n", "lane_rst2_n", "lane_rst3_n"]
+modes = ["shift"]
+reason = "the tester holds the resets high while shifting, and under scan_mode reset_sync passes its pin straight through"
+
+[[crossing]]
+scheme = "static"
+from = ["u_axi_regs.scramble_enable"]
+reason = "static setting of the lane receivers, changed only while the links are down and synchronized inside each branch"
