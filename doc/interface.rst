@@ -261,8 +261,9 @@ Requests that meet on one resource
        entry not yet written in the running capture holds the previous
        capture's data
    * - datapath and port on the TX delay line SRAM
-     - the datapath goes first; a port access waits at most four cycles. A
-       port write to the address that the datapath reads changes the sample
+     - the datapath goes first; a port access is acknowledged within six
+       cycles. A port write to the address that the datapath reads changes
+       the sample
    * - AXI read and write on one register
      - see "AXI4-Lite behaviour"
 
@@ -321,5 +322,7 @@ All ports other than the lane and scan ports are on ``core_clk``.
 Memory port handshake: the top raises ``mem_req`` with the other request
 fields and holds them until the cycle in which ``mem_ack`` is high. It then
 lowers ``mem_req`` for at least one cycle before the next request. The branch
-acknowledges within 64 cycles, at most four for the TX SRAM when no set load
-or capture competes, and never while ``core_rst_n`` is asserted.
+acknowledges within 64 cycles, at most six for the TX SRAM when no set load
+or capture competes, and never while ``core_rst_n`` is asserted. The branch
+registers the request at its pins and the answer before them, so these bounds
+include one cycle for each.

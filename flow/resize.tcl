@@ -28,11 +28,81 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
+# Setup, at both corners
+# Rebuffering strings chains of buf_1 cells along a path that it then can't
+# mend, so we repair by sizing, pin swaps and cloning only. Hold waits for the
+# clock tree.
+repair_timing -setup -skip_buffering -skip_last_gasp
+
 # Ties
-# repair_design leaves constant nets alone, so each load gets its own tie
-# cell. Most are the reset pins of flip-flops that the RTL gives no reset.
-repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+# Every flip-flop of the kit has a reset pin, and with synchronous resets
+# each one is tied high. repair_design leaves constant nets alone, and
+# repair_tie_fanout would give each of some 5,000 loads its own tie cell, so
+# we hand each tie cell the nearest loads up to the kit's fanout limit of 8.
+proc share_ties {master_name port_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set tile [expr {40 * [$block getDbUnitsPerMicron]}]
+  set loads {}
+  set old_ties {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} continue
+    set net [[$inst findITerm $port_name] getNet]
+    lappend old_ties $inst
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} {
+      error "tie [$inst getName] drives a port"
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+  }
+
+  # Loads by 40 um tile, then in groups of eight along each tile
+  set tiles {}
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend tiles "[expr {$x / $tile}] [expr {$y / $tile}]" [list $x $y $iterm]
+  }
+  foreach inst $old_ties {
+    set net [[$inst findITerm $port_name] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+
+  set count 0
+  dict for {key members} $tiles {
+    set members [lsort -integer -index 0 $members]
+    for {set first 0} {$first < [llength $members]} {incr first 8} {
+      set group [lrange $members $first [expr {$first + 7}]]
+      set tie [odb::dbInst_create $block $master "${master_name}_shared_$count"]
+      set net [odb::dbNet_create $block "${master_name}_shared_net_$count"]
+      [$tie findITerm $port_name] connect $net
+      set x 0
+      set y 0
+      foreach member $group {
+        lassign $member load_x load_y iterm
+        $iterm connect $net
+        incr x $load_x
+        incr y $load_y
+      }
+      $tie setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $tie setPlacementStatus PLACED
+      incr count
+    }
+  }
+  puts "$master_name: [llength $loads] loads on $count tie cells"
+}
+
+share_ties sg13g2_tielo L_LO
+share_ties sg13g2_tiehi L_HI
+global_connect
 
 estimate_parasitics -placement
 report_design_area

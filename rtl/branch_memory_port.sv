@@ -1,11 +1,11 @@
 // Branch memory port
 //
-// The top holds one request on the mem_* pins until it sees mem_ack. We pass
-// SRAM requests to their unit, which serves them in a free cycle and raises
-// its done flag with the read data, and we answer register accesses and the
-// ignored capture writes here one cycle after the request. Acknowledge and
-// read data are built only from the done flags, so they stay low through the
-// branch's core reset.
+// The top holds one request on the mem_* pins until it sees mem_ack. We
+// register the request at the pins and the answer again before it leaves, so
+// that the top's paths end at the branch edge. SRAM requests go on to their
+// unit, which serves them in a free cycle and raises its done flag with the
+// read data, and we answer register accesses and the ignored capture writes
+// here one cycle after the request.
 module branch_memory_port (
   input  logic        clk,
   input  logic        reset_n,
@@ -15,9 +15,14 @@ module branch_memory_port (
   input  logic        mem_write,
   input  logic [1:0]  mem_select,
   input  logic [8:0]  mem_address,
-  input  logic [2:0]  mem_wdata_low,
+  input  logic [31:0] mem_wdata,
   output logic        mem_ack,
   output logic [31:0] mem_rdata,
+
+  // registered request fields for the units
+  output logic        port_write,
+  output logic [8:0]  port_address,
+  output logic [31:0] port_wdata,
 
   // TX delay line SRAM
   output logic        tx_req,
@@ -53,16 +58,53 @@ module branch_memory_port (
   input  logic [31:0] capture_previous
 );
 
-  // Request decode
+  // Request registers
+  logic       request_pending;
+  logic [1:0] port_select;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      request_pending <= 1'b0;
+      port_write      <= 1'b0;
+      port_select     <= 2'd0;
+      port_address    <= 9'd0;
+      port_wdata      <= 32'd0;
+    end else begin
+      request_pending <= mem_req;
+      port_write      <= mem_write;
+      port_select     <= mem_select;
+      port_address    <= mem_address;
+      port_wdata      <= mem_wdata;
+    end
+  end
+
+  // Served request
+  // The registered request stays high for two cycles after the done cycle,
+  // until the top's drop after mem_ack reaches us, so from the cycle after
+  // done we hold it off until it has fallen.
+  logic any_done;
+  logic served;
+  logic port_req;
   logic local_request;
   logic local_start;
   logic local_done;
 
-  assign tx_req = mem_req && (mem_select == 2'd0);
-  assign coef_req = mem_req && (mem_select == 2'd1);
-  assign capture_req = mem_req && (mem_select == 2'd2) && !mem_write;
-  assign local_request = (mem_select == 2'd3) || ((mem_select == 2'd2) && mem_write);
-  assign local_start = mem_req && local_request && !local_done;
+  assign any_done = tx_done || coef_done || capture_done || local_done;
+  assign port_req = request_pending && !served;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      served <= 1'b0;
+    else
+      served <= request_pending && (served || any_done);
+  end
+
+  // Request decode
+  assign tx_req = port_req && (port_select == 2'd0);
+  assign coef_req = port_req && (port_select == 2'd1);
+  assign capture_req = port_req && (port_select == 2'd2) && !port_write;
+  assign local_request = (port_select == 2'd3) || ((port_select == 2'd2) && port_write);
+  assign local_start = port_req && local_request && !local_done;
 
   // Branch registers
   logic       register_read;
@@ -78,14 +120,14 @@ module branch_memory_port (
       capture_arm    <= 1'b0;
     end else begin
       local_done     <= local_start;
-      register_read  <= local_start && !mem_write && (mem_select == 2'd3) &&
-                        (mem_address[8:2] == 7'd0);
-      register_index <= mem_address[1:0];
-      switch_req     <= local_start && mem_write && (mem_select == 2'd3) &&
-                        (mem_address == 9'd0);
-      switch_set     <= mem_wdata_low;
-      capture_arm    <= local_start && mem_write && (mem_select == 2'd3) &&
-                        (mem_address == 9'd1) && mem_wdata_low[0];
+      register_read  <= local_start && !port_write && (port_select == 2'd3) &&
+                        (port_address[8:2] == 7'd0);
+      register_index <= port_address[1:0];
+      switch_req     <= local_start && port_write && (port_select == 2'd3) &&
+                        (port_address == 9'd0);
+      switch_set     <= port_wdata[2:0];
+      capture_arm    <= local_start && port_write && (port_select == 2'd3) &&
+                        (port_address == 9'd1) && port_wdata[0];
     end
   end
 
@@ -103,14 +145,27 @@ module branch_memory_port (
     endcase
   end
 
-  // Acknowledge
-  // The done flags are synchronously reset, and the gate by reset_n also
-  // covers the first cycle of a reset, before they have cleared.
-  assign mem_ack = reset_n && (tx_done || coef_done || capture_done || local_done);
+  // Answer registers
+  // The acknowledge register is synchronously reset, and the gate by reset_n
+  // also covers the first cycle of a reset, before it has cleared.
+  logic        answer_ack;
+  logic [31:0] answer_data;
 
-  assign mem_rdata = ({32{tx_done}} & tx_rdata) |
-                     ({32{coef_done}} & coef_rdata) |
-                     ({32{capture_done}} & capture_rdata) |
-                     ({32{register_read}} & register_value);
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      answer_ack <= 1'b0;
+    else
+      answer_ack <= any_done;
+  end
+
+  always_ff @(posedge clk) begin
+    answer_data <= ({32{tx_done}} & tx_rdata) |
+                   ({32{coef_done}} & coef_rdata) |
+                   ({32{capture_done}} & capture_rdata) |
+                   ({32{register_read}} & register_value);
+  end
+
+  assign mem_ack = reset_n && answer_ack;
+  assign mem_rdata = answer_data;
 
 endmodule

@@ -3,8 +3,8 @@
 // The TX reference runs through the delay line, CORDIC, threshold bank, FIR
 // bank and NCO, and each estimate waits in the canceller's queue for the RX
 // word that the elastic buffer reads eight strobes later. Every unit takes
-// the sync_* inputs from one register stage here, and the memory port
-// reaches the three SRAMs and the branch registers.
+// the sync_* inputs and the static settings from one register stage here,
+// and the memory port reaches the three SRAMs and the branch registers.
 module pimc_branch #(
   parameter int K = pimc_config::THRESHOLDS
 ) (
@@ -129,6 +129,28 @@ module pimc_branch #(
     end
   end
 
+  // Static setting registers
+  // The scramble setting is left out, since it goes straight to a lane clock
+  // synchronizer.
+  logic        link_enable;
+  logic        tx_enable;
+  logic [7:0]  tx_delay;
+  logic [31:0] nco_step;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      link_enable <= 1'b0;
+      tx_enable   <= 1'b0;
+      tx_delay    <= 8'd2;
+      nco_step    <= 32'd0;
+    end else begin
+      link_enable <= ctl_link_enable;
+      tx_enable   <= ctl_tx_enable;
+      tx_delay    <= ctl_tx_delay;
+      nco_step    <= ctl_nco_step;
+    end
+  end
+
   // Lane receiver and elastic buffer
   logic        write_enable;
   logic [31:0] write_sample;
@@ -171,7 +193,7 @@ module pimc_branch #(
     .lane_rst_core_n (lane_reset_core_n),
     .strobe          (strobe),
     .release_request (release_request),
-    .ctl_link_enable (ctl_link_enable),
+    .ctl_link_enable (link_enable),
     .read_valid      (read_valid),
     .read_word       (read_word),
     .read_word_valid (read_word_valid),
@@ -185,6 +207,9 @@ module pimc_branch #(
   );
 
   // Memory port
+  logic        port_write;
+  logic [8:0]  port_address;
+  logic [31:0] port_wdata;
   logic        tx_req;
   logic        tx_done;
   logic [31:0] tx_rdata;
@@ -216,9 +241,12 @@ module pimc_branch #(
     .mem_write           (mem_write),
     .mem_select          (mem_select),
     .mem_address         (mem_address),
-    .mem_wdata_low       (mem_wdata[2:0]),
+    .mem_wdata           (mem_wdata),
     .mem_ack             (mem_ack),
     .mem_rdata           (mem_rdata),
+    .port_write          (port_write),
+    .port_address        (port_address),
+    .port_wdata          (port_wdata),
     .tx_req              (tx_req),
     .tx_done             (tx_done),
     .tx_rdata            (tx_rdata),
@@ -271,9 +299,9 @@ module pimc_branch #(
     .bank_thresholds (bank_thresholds),
     .bank_weights    (bank_weights),
     .port_req        (coef_req),
-    .port_write      (mem_write),
-    .port_address    (mem_address[7:0]),
-    .port_wdata      (mem_wdata),
+    .port_write      (port_write),
+    .port_address    (port_address[7:0]),
+    .port_wdata      (port_wdata),
     .port_done       (coef_done),
     .port_rdata      (coef_rdata)
   );
@@ -294,8 +322,8 @@ module pimc_branch #(
     .strobe          (strobe),
     .frame0          (frame0),
     .align           (align),
-    .tx_delay        (ctl_tx_delay),
-    .tx_enable       (ctl_tx_enable),
+    .tx_delay        (tx_delay),
+    .tx_enable       (tx_enable),
     .strobe_bank     (strobe_bank),
     .strobe_set      (strobe_set),
     .reference_valid (reference_valid),
@@ -304,9 +332,9 @@ module pimc_branch #(
     .sample_set      (sample_set),
     .sample_enable   (sample_enable),
     .port_req        (tx_req),
-    .port_write      (mem_write),
-    .port_address    (mem_address[7:0]),
-    .port_wdata      (mem_wdata),
+    .port_write      (port_write),
+    .port_address    (port_address[7:0]),
+    .port_wdata      (port_wdata),
     .port_done       (tx_done),
     .port_rdata      (tx_rdata)
   );
@@ -375,7 +403,7 @@ module pimc_branch #(
     .reset_n        (core_reset_n),
     .strobe         (strobe),
     .align          (align),
-    .step           (ctl_nco_step),
+    .step           (nco_step),
     .sample_valid   (reference_valid),
     .phase          (phase),
     .sum_valid      (sum_valid),
@@ -444,7 +472,7 @@ module pimc_branch #(
     .capture_phase    (capture_phase),
     .capture_previous (capture_previous),
     .port_req         (capture_req),
-    .port_address     (mem_address),
+    .port_address     (port_address),
     .port_done        (capture_done),
     .port_rdata       (capture_rdata)
   );
