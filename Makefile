@@ -38,7 +38,8 @@ SRAM_LIBS_FAST := $(foreach m,$(SRAMS),$(SRAM_KIT)/lib/$(m)_fast_1p32V_m55C.lib)
 BRANCH := $(BUILD_ROOT)/pimc_branch
 BRANCH_VIEWS := $(BRANCH)/views
 pimc_branch_PARAMETERS := $(if $(K),K=$(K))
-pimc_branch_RTL_FILES := $(RTL_FILES)
+TOP_ONLY_RTL := $(addprefix $(RTL_DIR)/,lane_deskew.sv axi_regs.sv io_staging.sv lms_updater.sv pimc_top.sv)
+pimc_branch_RTL_FILES := $(filter-out $(TOP_ONLY_RTL),$(RTL_FILES))
 pimc_branch_BLACKBOX_LIBS :=
 pimc_branch_MACRO_LEFS := $(SRAM_LEFS)
 pimc_branch_MACRO_LIBS_SLOW := $(SRAM_LIBS_SLOW)
@@ -165,7 +166,8 @@ sweep-k%:
 # stop on a constraint that matches nothing, an unconstrained endpoint or a
 # supply pin off the grid, then the floorplan and scan check, and the early
 # sign-off run of each level
-ci: ci-flow early-branch early-top
+ci:
+	THREADS=$(THREADS) scripts/ci_steps.sh
 
 ci-flow: check-floorplan
 
@@ -180,10 +182,10 @@ check-floorplan-top: $(TOP)/8_detail_place.odb scripts/check_floorplan.tcl
 # Constraints and taps by the sign-off command, on the placed branch and on
 # the top's netlist
 early-branch: $(BRANCH)/6_scan_stitch.odb
-	signoff run signoff/pimc_branch.toml --early $<
+	signoff run signoff/pimc_branch.toml -j $(THREADS) --early $< --out $(BUILD_ROOT)/signoff/early_pimc_branch
 
 early-top: $(TOP)/1_synth.v
-	signoff run signoff/pimc_top.toml --early $<
+	signoff run signoff/pimc_top.toml -j $(THREADS) --early $< --out $(BUILD_ROOT)/signoff/early_pimc_top
 
 clean-branch:
 	rm -rf $(BRANCH)

@@ -1,10 +1,10 @@
 // One LMS update of a branch's coefficient set from its capture buffer.
 // We walk the 256 capture entries once for every weight of the set, which
-// makes 2 K + 1 passes, so that one complex 48-bit accumulator and one 17x10
-// multiplier (used twice for each product) serve every gradient term. Each
-// pass regenerates the CORDIC and NCO values of every entry and ends by
-// writing its new weight into the target set. The update then requests the
-// switch to that set through COEF_CTRL.
+// makes 2 K + 1 passes, so that one complex 48-bit accumulator and one
+// pipelined 17x10 multiplier (used twice for each product) serve every
+// gradient term. Each pass regenerates the CORDIC and NCO values of every
+// entry and ends by writing its new weight into the target set. The update
+// then requests the switch to that set through COEF_CTRL.
 module lms_updater #(
   parameter int K = pimc_config::THRESHOLDS
 ) (
@@ -150,6 +150,9 @@ module lms_updater #(
   logic [16:0] difference;
   logic [15:0] threshold;
   logic [31:0] phase;
+  logic [16:0] phase_low_sum;
+  logic        phase_carry;
+  logic        phase_high_due;
 
   logic [3:0]  pair;
   logic        second;
@@ -169,6 +172,8 @@ module lms_updater #(
   logic signed [16:0] operand_b;
   logic signed [16:0] factor_a;
   logic signed [9:0]  factor_b;
+  logic signed [21:0] low_row;
+  logic signed [21:0] high_row;
   logic signed [26:0] partial;
   logic [23:0] lower_product;
   logic [11:0] upper_product;
@@ -181,6 +186,12 @@ module lms_updater #(
   logic        factor_load;
   logic        factor_subtract;
   logic [1:0]  factor_vector;
+  logic        row_valid;
+  logic        row_high;
+  logic [1:0]  row_target;
+  logic        row_load;
+  logic        row_subtract;
+  logic [1:0]  row_vector;
   logic        partial_valid;
   logic        partial_high;
   logic [1:0]  partial_target;
@@ -326,7 +337,7 @@ module lms_updater #(
   assign reject_capture = mem_rdata[3] | mem_rdata[4];
   assign switch_taken = mem_rdata[3] ? (mem_rdata[6:4] == update_target) : (mem_rdata[2:0] == update_target);
   assign last_slot = (slot == ((group == GROUP_LINEAR) ? LAST_SLOT_LINEAR : LAST_SLOT_TAP));
-  assign pipeline_empty = ~factor_valid & ~partial_valid & ~upper_valid;
+  assign pipeline_empty = ~factor_valid & ~row_valid & ~partial_valid & ~upper_valid;
 
   // Prefetch progress
   // An access still waiting for its acknowledge when the compute slots end
@@ -553,15 +564,40 @@ module lms_updater #(
     end
   end
 
-  // Threshold and phase of the pass
+  // Threshold of the pass
   always_ff @(posedge core_clk) begin
     if (accepted && state == STATE_THRESHOLD) begin
       threshold <= mem_rdata[15:0];
     end
+  end
+
+  // Phase of the entry
+  // A 32-bit add does not fit one cycle next to its mux, so the upper half
+  // takes the carry one cycle after the lower half. The NCO samples the
+  // phase only with units_start, which comes at most once per entry.
+  assign phase_low_sum = {1'b0, phase[15:0]} + {1'b0, update_step[15:0]};
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      phase_high_due <= 1'b0;
+    end else begin
+      phase_high_due <= units_start;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (units_start) begin
+      phase_carry <= phase_low_sum[16];
+    end
     if (accepted && state == STATE_PHASE) begin
       phase <= mem_rdata;
-    end else if (units_start) begin
-      phase <= phase + update_step;
+    end else begin
+      if (units_start) begin
+        phase[15:0] <= phase_low_sum[15:0];
+      end
+      if (phase_high_due) begin
+        phase[31:16] <= phase[31:16] + update_step[31:16] + {15'd0, phase_carry};
+      end
     end
   end
 
@@ -653,8 +689,8 @@ module lms_updater #(
   // Q(t) = cmul(P, N) >>> 14 in pairs 0 to 3, H(t) = cmul(r, conj(Q)) >>> 14
   // in pairs 4 to 8 and A(t, k) += H |E - T| in pairs 9 and 11. Linear pass:
   // H_lin in pairs 0 to 3 and A_lin += cmul(H_lin, conj(x)) in pairs 4 to 7.
-  // A sum reaches the vector four cycles after its last slot, and the empty
-  // pairs wait for it.
+  // A sum reaches the vector five cycles after its last slot, just in time
+  // for the first pair that reads it, and the empty pairs wait for it.
   assign pair = slot[4:1];
   assign second = slot[0];
   assign difference_negative = difference[16];
@@ -846,20 +882,30 @@ module lms_updater #(
     end
   end
 
-  // Multiplier, 17 by 10 bits
+  // Multiplier, 17 by 10 bits in two steps
+  // One cycle does not fit the whole product at the slow corner, so we
+  // register a by the unsigned low five bits and by the signed high five
+  // bits of b, and add the two rows in the next cycle.
   always_ff @(posedge core_clk) begin
-    partial <= factor_a * factor_b;
+    low_row <= factor_a * $signed({1'b0, factor_b[4:0]});
+    high_row <= factor_a * $signed(factor_b[9:5]);
+  end
+
+  always_ff @(posedge core_clk) begin
+    partial <= {high_row, 5'd0} + {{5{low_row[21]}}, low_row};
   end
 
   // Pipeline tags
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       factor_valid <= 1'b0;
+      row_valid <= 1'b0;
       partial_valid <= 1'b0;
       upper_valid <= 1'b0;
     end else begin
       factor_valid <= issue_valid;
-      partial_valid <= factor_valid;
+      row_valid <= factor_valid;
+      partial_valid <= row_valid;
       upper_valid <= partial_valid;
     end
   end
@@ -870,11 +916,16 @@ module lms_updater #(
     factor_load <= issue_load;
     factor_subtract <= issue_subtract;
     factor_vector <= issue_vector;
-    partial_high <= factor_high;
-    partial_target <= factor_target;
-    partial_load <= factor_load;
-    partial_subtract <= factor_subtract;
-    partial_vector <= factor_vector;
+    row_high <= factor_high;
+    row_target <= factor_target;
+    row_load <= factor_load;
+    row_subtract <= factor_subtract;
+    row_vector <= factor_vector;
+    partial_high <= row_high;
+    partial_target <= row_target;
+    partial_load <= row_load;
+    partial_subtract <= row_subtract;
+    partial_vector <= row_vector;
     upper_target <= partial_target;
     upper_load <= partial_load;
     upper_subtract <= partial_subtract;
