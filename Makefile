@@ -83,7 +83,7 @@ define openroad_stage
 	  openroad -no_init -exit -threads $(THREADS) $(FLOW_DIR)/$(1).tcl 2>&1 | tee $(@D)/logs/$(notdir $(basename $@)).log
 endef
 
-.PHONY: all branch top ci synth-sweep $(foreach k,$(SWEEP_K),sweep-k$(k)) ci-flow check-floorplan check-floorplan-top early-branch early-top clean-branch clean-top
+.PHONY: all branch top ci images synth-sweep $(foreach k,$(SWEEP_K),sweep-k$(k)) ci-flow check-floorplan check-floorplan-top early-branch early-top clean-branch clean-top
 
 all: branch top
 
@@ -192,3 +192,19 @@ clean-branch:
 
 clean-top:
 	rm -rf $(TOP)
+
+# Layout pictures of the placed levels for the documents, written by
+# scripts/layout_image.py from a DEF of each checkpoint
+KIT_LEFS := $(TECH_LEF) $(CELL_LEF)
+images: doc/images/pimc_branch_placed.png doc/images/pimc_top_placed.png
+
+$(BUILD_ROOT)/%/placed.def: $(BUILD_ROOT)/%/8_detail_place.odb
+	echo "read_db $<; write_def $@" | openroad -no_init -exit -threads $(THREADS) 2>&1 | tail -2
+
+doc/images/pimc_branch_placed.png: $(BRANCH)/placed.def scripts/layout_image.py
+	klayout -zz -r scripts/layout_image.py -rd def=$< -rd png=$@ -rd width=1400 \
+	  -rd lyp=$(PLATFORM)/sg13g2.lyp -rd lefs="$(KIT_LEFS) $(SRAM_LEFS)"
+
+doc/images/pimc_top_placed.png: $(TOP)/placed.def scripts/layout_image.py
+	klayout -zz -r scripts/layout_image.py -rd def=$< -rd png=$@ -rd width=900 \
+	  -rd lyp=$(PLATFORM)/sg13g2.lyp -rd lefs="$(KIT_LEFS) $(abspath $(BRANCH_VIEWS)/pimc_branch.lef)"
