@@ -592,9 +592,11 @@ PHY forwards data and clock together.
 Power
 =====
 
-The branch has Metal1 rails, Metal5 horizontal stripes that also cross the
-SRAM supply pins on Metal4, and TopMetal1 vertical straps that are its supply
-pins. The top has TopMetal1 vertical and TopMetal2 horizontal straps, with
+The branch has Metal1 rails, TopMetal1 vertical straps that are its supply
+pins, and Metal5 horizontal stripes over the SRAMs that cross their supply
+pins on Metal4. Over the standard cells the Metal5 stripes would run along
+the Metal1 rails, where the grid generator cannot place their vias, so the
+rails there reach TopMetal1 directly. The top has TopMetal1 vertical and TopMetal2 horizontal straps, with
 TopMetal2 as chip power, and joins each branch's TopMetal1 pins from
 TopMetal2. TopMetal2 lines wider than 5 um keep 5 um of space where they run
 side by side for more than 50 um (the kit's rule TM2.bR). The static IR-drop
