@@ -184,7 +184,7 @@ check-floorplan-top: $(TOP)/8_detail_place.odb scripts/check_floorplan.tcl
 early-branch: $(BRANCH)/6_scan_stitch.odb
 	signoff run signoff/pimc_branch.toml -j $(THREADS) --early $< --out $(BUILD_ROOT)/signoff/early_pimc_branch
 
-early-top: $(TOP)/1_synth.v
+early-top: $(TOP)/1_synth.v $(foreach corner,slow typical fast,$(BRANCH_VIEWS)/pimc_branch_$(corner).lib)
 	signoff run signoff/pimc_top.toml -j $(THREADS) --early $< --out $(BUILD_ROOT)/signoff/early_pimc_top
 
 clean-branch:
