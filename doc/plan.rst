@@ -347,7 +347,10 @@ multiplier. While an update runs, software must not write set s or the
 target set, nor arm that branch's capture. ``done`` is set when the branch
 takes the switch request, and a rejected update writes nothing. There is no
 time-out: an update whose capture never completes stays busy until a core
-reset. A capture taken while the
+reset. Once the capture is done, an update takes 51,355 core cycles at K = 3
+(65,809 at K = 4) when the memory port answers at once, and a few percent
+more while AXI traffic shares the port; the capture itself takes about 1,150
+cycles. A capture taken while the
 branch's estimate is disabled fits the weights to the raw RX signal; the
 updater does not check for it. For mu of 47 or more, A >>> mu is 0 or -1, so a
 negative sum still moves a weight by one step.
