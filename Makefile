@@ -83,7 +83,7 @@ define openroad_stage
 	  openroad -no_init -exit -threads $(THREADS) $(FLOW_DIR)/$(1).tcl 2>&1 | tee $(@D)/logs/$(notdir $(basename $@)).log
 endef
 
-.PHONY: all branch top ci images synth-sweep $(foreach k,$(SWEEP_K),sweep-k$(k)) ci-flow check-floorplan check-floorplan-top early-branch early-top clean-branch clean-top
+.PHONY: all branch branch-route top ci images synth-sweep $(foreach k,$(SWEEP_K),sweep-k$(k)) ci-flow check-floorplan check-floorplan-top early-branch early-top clean-branch clean-top
 
 all: branch top
 
@@ -135,7 +135,21 @@ $(BUILD_ROOT)/%/reports/summary.txt: $(BUILD_ROOT)/%/8_detail_place.odb $(FLOW_D
 	@$(call level_env,$*) IN_DB=$< \
 	  openroad -no_init -exit -threads $(THREADS) $(FLOW_DIR)/report.tcl 2>&1 | tee $(BUILD_ROOT)/$*/logs/report.log
 
-# Later stages (clock tree, routing, fill, GDS) read 8_detail_place.odb.
+# Clock trees, then timing repair on the propagated clocks
+$(BUILD_ROOT)/%/9_cts.odb: $(BUILD_ROOT)/%/8_detail_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/stage_report.tcl $(STAGE_INPUTS)
+	$(call openroad_stage,cts)
+
+# Global routing and antenna repair
+$(BUILD_ROOT)/%/10_global_route.odb: $(BUILD_ROOT)/%/9_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/stage_report.tcl $(STAGE_INPUTS)
+	$(call openroad_stage,global_route)
+
+# Detailed routing and fill, with the routed DEF and netlist beside the database
+$(BUILD_ROOT)/%/11_detail_route.odb: $(BUILD_ROOT)/%/10_global_route.odb $(FLOW_DIR)/detail_route.tcl $(STAGE_INPUTS)
+	$(call openroad_stage,detail_route)
+
+branch-route: $(BRANCH)/11_detail_route.odb
+
+# The branch views for the top still read 8_detail_place.odb.
 
 # Branch views for the top: abstract LEF, then one Liberty model a corner,
 # each in a session of its own

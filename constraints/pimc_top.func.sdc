@@ -109,16 +109,3 @@ foreach k {0 1 2 3} {
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n lane_rst0_n lane_rst1_n lane_rst2_n lane_rst3_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n lane_rst0_n lane_rst1_n lane_rst2_n lane_rst3_n}]
 
-# Lane crossings
-# The lane domains lie inside the branches. The one path into them from
-# another clock at this level is the scramble setting, from its cfg register
-# to a synchronizer in each branch, so each is bounded to 5 ns without the
-# clock trees and has no hold check.
-set_max_delay 5.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks lane_clk0]
-set_max_delay 5.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks lane_clk1]
-set_max_delay 5.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks lane_clk2]
-set_max_delay 5.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks lane_clk3]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks lane_clk0]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks lane_clk1]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks lane_clk2]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks lane_clk3]

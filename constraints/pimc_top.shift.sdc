@@ -70,16 +70,3 @@ set_input_delay {*}$cfg_arrival -min 0.0 $cfg_inputs
 set_output_delay {*}$cfg_arrival -max 10.0 $cfg_outputs
 set_output_delay {*}$cfg_arrival -min 0.0 $cfg_outputs
 
-# Lane crossings
-# The lane domains lie inside the branches. The one path into them from
-# another clock at this level is the scramble setting, from its cfg register
-# to a synchronizer in each branch, so each is bounded to 5 ns without the
-# clock trees and has no hold check.
-set_max_delay 5.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks lane_clk0]
-set_max_delay 5.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks lane_clk1]
-set_max_delay 5.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks lane_clk2]
-set_max_delay 5.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks lane_clk3]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks lane_clk0]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks lane_clk1]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks lane_clk2]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks lane_clk3]

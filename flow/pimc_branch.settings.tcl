@@ -38,3 +38,30 @@ set scan_chains {
   lane_clk {5}
 }
 set max_chain_length 1024
+
+# Clock tree
+# The kit has no clock buffers of its own, so the trees use its plain
+# buffers. Its Liberty limits every pin to a fanout of 8, clock pins too.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 200
+set setup_margin 0.3
+set hold_margin 0.05
+
+# The core tree runs 2.8 mm from the east pins to the west end of the strip.
+# Metal4 and Metal5 have a quarter of the average layer's resistance, so we
+# build the trees for Metal4 wires and route them on those two layers.
+set clock_layers Metal4-Metal5
+set clock_wire_layer Metal4
+
+# Global routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 30
+set antenna_route_rounds 3
+
+# Fill, without decap cells
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

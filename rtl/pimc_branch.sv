@@ -130,9 +130,10 @@ module pimc_branch #(
   end
 
   // Static setting registers
-  // The scramble setting is left out, since it goes straight to a lane clock
-  // synchronizer.
+  // The scramble setting is registered too, so that its lane crossing starts
+  // at a core register and its port budget ends here.
   logic        link_enable;
+  logic        scramble_enable;
   logic        tx_enable;
   logic [7:0]  tx_delay;
   logic [31:0] nco_step;
@@ -140,11 +141,13 @@ module pimc_branch #(
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       link_enable <= 1'b0;
+      scramble_enable <= 1'b0;
       tx_enable   <= 1'b0;
       tx_delay    <= 8'd2;
       nco_step    <= 32'd0;
     end else begin
       link_enable <= ctl_link_enable;
+      scramble_enable <= ctl_scramble_enable;
       tx_enable   <= ctl_tx_enable;
       tx_delay    <= ctl_tx_delay;
       nco_step    <= ctl_nco_step;
@@ -168,7 +171,7 @@ module pimc_branch #(
     .lane_data           (lane_data),
     .lane_charisk        (lane_charisk),
     .lane_valid          (lane_valid),
-    .ctl_scramble_enable (ctl_scramble_enable),
+    .ctl_scramble_enable (scramble_enable),
     .write_enable        (write_enable),
     .write_sample        (write_sample),
     .write_valid         (write_valid),

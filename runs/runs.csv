@@ -6,3 +6,10 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,comm
 2026-12-24-top-placement,2026-12-24,pimc_top,detail_place,-1.323,-9.710,0.089,-,-,224234,16005,429417b-dirty,repair_timing without buffering; every miss inside lms_updater 17x10 multiply; not routed
 2026-12-24-top-lms-multiplier,2026-12-24,pimc_top,detail_place,-0.415,-1.304,0.088,-,-,230189,16412,a2feeeb-dirty,lms_updater multiply as two registered 17x5 rows; worst path the 32-bit phase add in lms_updater; not routed
 2026-12-24-top-lms-multiplier,2026-12-24,pimc_top,detail_place,-0.016,-0.016,0.089,-,-,228979,16368,a2feeeb-dirty,lms_updater phase add in two 16-bit halves; worst path the low 17x5 row of the multiply; not routed
+2026-12-24-branch-route,2026-12-24,pimc_branch,cts,-1.451,-1.451,0.050,-,-,-,-,7bc80c7-dirty,first tree: buffers every 100 um with average clock wires; core insertion 3.22 ns slow; WNS is the ctl_scramble_enable crossing; core_clk +0.01
+2026-12-24-branch-route,2026-12-24,pimc_branch,global_route,-1.206,-58.121,-0.036,0,-,-,-,7bc80c7-dirty,first tree; core_clk -0.82 in nco and fir_bank datapaths; core insertion 3.01 ns slow
+2026-12-24-branch-route,2026-12-24,pimc_branch,global_route,-1.110,-26.461,-0.023,0,-,-,-,7bc80c7-dirty,buffers every 200 um; core_clk -0.56; core insertion 2.74 ns slow
+2026-12-24-branch-route,2026-12-24,pimc_branch,global_route,-0.655,-27.020,-0.051,0,-,-,-,7bc80c7-dirty,clock on Metal4 and Metal5; core_clk -0.58; core insertion 2.28 ns slow; no repair at global route
+2026-12-24-branch-route,2026-12-24,pimc_branch,cts,-0.890,-0.890,0.051,-,-,673462,39789,7bc80c7-dirty,clock on Metal4 and Metal5 every 200 um; core_clk +0.24; core insertion 2.52 ns skew 0.58 ns slow; 49 s
+2026-12-24-branch-route,2026-12-24,pimc_branch,global_route,-0.655,-0.682,0.051,0,-,674545,39828,7bc80c7-dirty,sizing and hold repair at global route; core_clk -0.02; core insertion 2.28 ns skew 0.55 ns slow; 68 s
+2026-12-24-branch-route,2026-12-24,pimc_branch,detail_route,-0.723,-0.723,0.015,-,0,674567,39832,7bc80c7-dirty,flow extraction; core_clk +0.30; core insertion 2.38 ns skew 0.58 ns slow (budget 2.3); 0 antennas after one diode round; 14.6 min; WNS is the ctl_scramble_enable crossing

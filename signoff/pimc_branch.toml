@@ -100,8 +100,8 @@ reason = "Gray-coded pointers of the elastic buffer, each bit through sync_bit"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_elastic_buffer.aligned", "u_elastic_buffer.released", "u_elastic_buffer.overflow_toggle", "u_elastic_buffer.sync_lost_toggle", "ctl_scramble_enable"]
-reason = "level and toggle flags through sync_bit; ctl_scramble_enable is a static setting"
+from = ["u_elastic_buffer.aligned", "u_elastic_buffer.released", "u_elastic_buffer.overflow_toggle", "u_elastic_buffer.sync_lost_toggle", "scramble_enable"]
+reason = "level and toggle flags through sync_bit; scramble_enable is a static setting registered at the branch pin"
 
 [[crossing]]
 scheme = "qualified"

@@ -61,8 +61,3 @@ scheme = "other"
 from = ["core_rst_n", "cfg_rst_n", "lane_rst0_n", "lane_rst1_n", "lane_rst2_n", "lane_rst3_n"]
 modes = ["shift"]
 reason = "the tester holds the resets high while shifting, and under scan_mode reset_sync passes its pin straight through"
-
-[[crossing]]
-scheme = "static"
-from = ["u_axi_regs.scramble_enable"]
-reason = "static setting of the lane receivers, changed only while the links are down and synchronized inside each branch"

@@ -1,0 +1,35 @@
+source $::env(FLOW_DIR)/open.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN).settings.tcl
+source $::env(FLOW_DIR)/stage_report.tcl
+set ::clock_tree_built 1
+open_stage
+set_propagated_clock [all_clocks]
+
+# Layers and their adjustments
+# Crowding Metal2 slows detailed routing most, so it keeps the most room.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/global_route_congestion.rpt -verbose
+
+# Setup and hold on the routed estimate
+# Setup is repaired by sizing only, as at the earlier stages. The incremental
+# router follows the cells that grow, move or come in.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -skip_buffering -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_repair.rpt
+
+# Antennas
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_design_area
+report_clock_trees global_route
+report_stage_timing global_route
+save_stage
