@@ -13,3 +13,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,comm
 2026-12-24-branch-route,2026-12-24,pimc_branch,cts,-0.890,-0.890,0.051,-,-,673462,39789,7bc80c7-dirty,clock on Metal4 and Metal5 every 200 um; core_clk +0.24; core insertion 2.52 ns skew 0.58 ns slow; 49 s
 2026-12-24-branch-route,2026-12-24,pimc_branch,global_route,-0.655,-0.682,0.051,0,-,674545,39828,7bc80c7-dirty,sizing and hold repair at global route; core_clk -0.02; core insertion 2.28 ns skew 0.55 ns slow; 68 s
 2026-12-24-branch-route,2026-12-24,pimc_branch,detail_route,-0.723,-0.723,0.015,-,0,674567,39832,7bc80c7-dirty,flow extraction; core_clk +0.30; core insertion 2.38 ns skew 0.58 ns slow (budget 2.3); 0 antennas after one diode round; 14.6 min; WNS is the ctl_scramble_enable crossing
+2026-12-25-landing-check,2026-12-25,pimc_branch,detail_place,0.024,0.000,-0.217,-,-,619168,38093,853d005,clean clone; make ci then make top; scramble setting registered at the pin; ideal clocks; not routed
+2026-12-25-landing-check,2026-12-25,pimc_top,detail_place,0.060,0.000,0.089,-,-,228836,16340,853d005,clean clone; placed against views of the branch placed in the same run; ideal clocks; not routed
