@@ -45,7 +45,7 @@ passing on the RTL at both levels; the constraints of both modes at both levels 
 command's early run passes on them); placement of both levels within 5% of
 the core period.
 
-What is open: the mutant bar for control logic (13 of 20 caught at the top, against 14, listed in `signoff/pending` with its survivors); clock trees at the top, routing of the top, routing, GDS, views from a routed
+What is open: three faults found by the bench and listed in `signoff/pending` (a 33rd TX valid in a multiframe lands at the wrong position, ARRIVAL reads up to 2.5 words low, the LMS update runs 9% over its stated duration); the mutant bar for control logic (13 of 20 caught at the top, against 14, listed in `signoff/pending` with its survivors); clock trees at the top, routing of the top, routing, GDS, views from a routed
 branch, and the whole sign-off run at both levels; the project's own scripts
 for flat timing, insertion and skew, Gray-bus spread, TopMetal2 spacing,
 scan shift and the four-state reset simulation; the branch is about 1.8
