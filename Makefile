@@ -8,6 +8,8 @@ SHELL := /bin/bash
 # K overrides the RTL's pimc_config::THRESHOLDS, for the trial sweep only
 K ?=
 THREADS ?= 8
+# RECORD=1: make signoff renews runs/signoff.csv from its sign-off runs
+RECORD ?= 0
 BUILD_ROOT ?= build
 RTL_DIR ?= rtl
 RTL_FILES ?= $(wildcard $(RTL_DIR)/*.sv)
@@ -46,7 +48,11 @@ pimc_branch_MACRO_LEFS := $(SRAM_LEFS)
 pimc_branch_MACRO_LIBS_SLOW := $(SRAM_LIBS_SLOW)
 pimc_branch_MACRO_LIBS_TYPICAL := $(SRAM_LIBS_TYPICAL)
 pimc_branch_MACRO_LIBS_FAST := $(SRAM_LIBS_FAST)
-pimc_branch_CLOCK_PERIOD_PS := 7234
+# ABC's delay target, in ps, against the 7234 ps core clock. The branch
+# meets timing with the period itself. At the top, the period let ABC relax
+# the LMS updater's multiplier rows to 6.7 ns after placement, 0.6 ns over
+# (runs/2026-12-25-second-pass.rst), so the top asks for 5000.
+pimc_branch_ABC_DELAY_PS := 7234
 
 # Top, with the placed branch as a hard macro
 TOP := $(BUILD_ROOT)/pimc_top
@@ -60,7 +66,7 @@ pimc_top_MACRO_LIBS_SLOW := $(BRANCH_VIEWS)/pimc_branch_slow.lib
 pimc_top_MACRO_LIBS_TYPICAL := $(BRANCH_VIEWS)/pimc_branch_typical.lib
 pimc_top_MACRO_LIBS_FAST := $(BRANCH_VIEWS)/pimc_branch_fast.lib
 pimc_top_MACROS := $(pimc_top_MACRO_LEFS) $(pimc_top_MACRO_LIBS_SLOW) $(pimc_top_MACRO_LIBS_FAST)
-pimc_top_CLOCK_PERIOD_PS := 7234
+pimc_top_ABC_DELAY_PS := 5000
 
 # Environment of every tool run for level $(1)
 level_env = DESIGN=$(1) \
@@ -71,7 +77,7 @@ level_env = DESIGN=$(1) \
   MACRO_LIBS_SLOW="$($(1)_MACRO_LIBS_SLOW)" \
   MACRO_LIBS_TYPICAL="$($(1)_MACRO_LIBS_TYPICAL)" \
   MACRO_LIBS_FAST="$($(1)_MACRO_LIBS_FAST)" \
-  CLOCK_PERIOD_PS=$($(1)_CLOCK_PERIOD_PS) \
+  ABC_DELAY_PS=$($(1)_ABC_DELAY_PS) \
   SDC_FUNC=constraints/$(1).func.sdc \
   SDC_SHIFT=constraints/$(1).shift.sdc
 
@@ -293,4 +299,4 @@ doc/images/pimc_top_routed.png: $(TOP)/final.odb scripts/layout_image.py
 # Both levels to GDS, the sign-off command on each, then the project's own
 # post-layout checks
 signoff: branch top
-	THREADS=$(THREADS) scripts/signoff_steps.sh
+	THREADS=$(THREADS) RECORD=$(RECORD) scripts/signoff_steps.sh

@@ -84,6 +84,39 @@ proc buffer_overloaded_drivers {buffer_cell} {
   puts "eco: $count overloaded drivers buffered"
 }
 
+# Clock-gating checks
+# repair_timing takes a clock gate's enable for no endpoint of its own, so an
+# enable path under the margin gets a buffer behind each driver on it whose
+# output slews over the limit, placed beside that driver.
+proc repair_gating_checks {margin slew_limit buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set drivers {}
+  set gates 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    set end_pin [get_property $path_end endpoint]
+    if {![string match sg13g2_*gcp_* [get_property [get_cells -of_objects $end_pin] ref_name]]} continue
+    incr gates
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $slew_limit} continue
+      dict set drivers [get_full_name $pin] [list [sta::sta_to_db_inst [get_cells -of_objects $pin]] \
+        [sta::sta_to_db_net [get_nets -of_objects $pin]]]
+    }
+  }
+  set count 0
+  dict for {pin_name driver} $drivers {
+    lassign $driver inst net
+    if {[[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    insert_buffer -net [$net getName] -buffer_cell $buffer_cell \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name gating_buffer_$count -net_name gating_buffer_net_$count
+    incr count
+  }
+  puts "eco: $gates clock-gate enables under [format %.2f $margin] ns, $count drivers buffered"
+}
+
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 set setup_slack [expr {[sta::worst_slack_scene $slow max] * 1e9}]
@@ -114,6 +147,9 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical ne ""} {
   # small drivers, which sizing alone left short.
   if {$setup_slack < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  if {$mode eq "func"} {
+    repair_gating_checks $eco_setup_margin $eco_gating_slew sg13g2_buf_4
   }
   set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $eco_hold_margin}]
   repair_timing -hold -hold_margin $hold_margin

@@ -24,6 +24,8 @@ set pin_layer Metal3
 
 # Placement
 set place_density 0.62
+# Port buffers beside their pins, so that the views' pin loads are short
+set port_buffers_at_pins 1
 
 # Routing
 set signal_layers Metal2-Metal5
@@ -64,6 +66,9 @@ set clock_wire_layer Metal4
 # Global routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
+# Diodes at the partition's edge: beside each input's port buffer
+set edge_diode_inputs 1
+set edge_diode_blocks {}
 set antenna_iterations 5
 set antenna_ratio_margin 30
 set antenna_route_rounds 3
@@ -81,3 +86,6 @@ set extraction_rc {slow {1.0 1.12} typical {1.0 1.0} fast {1.0 0.88}}
 # ECO on the routed level
 set eco_setup_margin 0.05
 set eco_hold_margin 0.03
+# A clock gate's enable path with less setup slack than the margin gets a
+# buffer behind each driver on it that slews over this
+set eco_gating_slew 0.5

@@ -60,6 +60,9 @@ set clock_wire_layer Metal4
 # Global routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_diode sg13g2_antennanp
+# Diodes at the partitions' edges: beside each gate that a branch drives
+set edge_diode_inputs 0
+set edge_diode_blocks {pimc_branch}
 set antenna_iterations 5
 set antenna_ratio_margin 30
 set antenna_route_rounds 3
@@ -77,3 +80,6 @@ set extraction_rc {slow {1.0 1.12} typical {1.0 1.0} fast {1.0 0.88}}
 # ECO on the routed level
 set eco_setup_margin 0.05
 set eco_hold_margin 0.03
+# A clock gate's enable path with less setup slack than the margin gets a
+# buffer behind each driver on it that slews over this
+set eco_gating_slew 0.5

@@ -20,6 +20,41 @@ foreach port {scan_en scan_mode} {
 global_placement -incremental -timing_driven -routability_driven -density $place_density \
   -pad_left 1 -pad_right 1
 
+# Port buffers at their pins
+# A partition's Liberty view gives each input pin the load of its net, so
+# the buffer goes beside the pin and the wire to the loads hangs behind it,
+# where repair_design buffers it. An output buffer goes beside its pin too,
+# so that the top's load sees a short wire. Placement put them near their
+# loads instead; detailed placement makes them legal.
+proc place_port_buffers {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row_height [[lindex [$block getRows] 0] getSite]
+  set row_height [$row_height getHeight]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    set master [$inst getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 - $row_height / 2}]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - $row_height))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr count
+  }
+  puts "port buffers: $count placed beside their pins"
+}
+if {[info exists port_buffers_at_pins] && $port_buffers_at_pins} {
+  place_port_buffers
+}
+
 # Slew, capacitance and fanout
 # repair_design passes over nets held by case analysis, which would leave
 # the scan enable tree unbuffered, so it runs with scan_en and scan_mode free.

@@ -19,6 +19,15 @@ foreach parameter $::env(PARAMETERS) {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# Arrays of registers become flip-flops here, one word an index and named as
+# the RTL names them (name[index][bit]). Left to synth, memory_share merges
+# the words' write ports into one wide word and the index is lost, so that
+# equivalence to the RTL can't pair them.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # Generic synthesis
 synth -top $top -flatten -booth -run :fine
 synth -top $top -run fine:check -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
@@ -39,8 +48,11 @@ dfflibmap -liberty $slow_lib {*}$dont_use
 opt
 
 # Logic, without the buffering of ABC's stock scripts
+# ABC maps for a delay target and then recovers area on every path up to
+# it, in a model with no wires, no clock tree and no setup time. Each level
+# gives its target (ABC_DELAY_PS) under the clock period by what those take.
 setundef -zero
-abc -liberty $slow_lib {*}$dont_use -D $::env(CLOCK_PERIOD_PS) \
+abc -liberty $slow_lib {*}$dont_use -D $::env(ABC_DELAY_PS) \
   -script $::env(FLOW_DIR)/abc.script -constr $::env(FLOW_DIR)/abc.constr
 splitnets
 opt_clean -purge

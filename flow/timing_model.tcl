@@ -14,13 +14,17 @@ set views_dir [file dirname $::env(OUT_LIB)]
 
 # Parasitics
 # A routed level is extracted at the corner's RC, and its SPEF is one of the
-# views. A placed level is estimated from placement.
+# views. The extraction stays in the database until the SPEF is read back:
+# without that the model has no wire in it, neither the clock tree's (whose
+# latency then came out 0.5 ns short at the slow corner) nor the wire behind
+# each input pin. A placed level is estimated from placement.
 set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED)}]
 if {$routed} {
   lassign [dict get $extraction_rc $corner] resistance capacitance
   extract_parasitics -ext_model_file $extraction_rules
   adjust_rc -res_factor $resistance -cc_factor $capacitance -gndc_factor $capacitance
   write_spef $views_dir/$design.$corner.spef
+  read_spef $views_dir/$design.$corner.spef
   set ::clock_tree_built 1
 } else {
   source $::env(PLATFORM)/setRC.tcl

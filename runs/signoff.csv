@@ -3,19 +3,19 @@ pimc_branch,bench_cycles,43659
 pimc_branch,bench_latency_spread_cycles,0.116
 pimc_branch,bench_release_latency_cycles,5
 pimc_branch,bench_sample_interval_cycles,4
-pimc_branch,cell_area_um2,673197
-pimc_branch,core_area_um2,1.48279e+06
-pimc_branch,die_area_um2,1.50901e+06
-pimc_branch,excepted_endpoints,248
+pimc_branch,cell_area_um2,681169
+pimc_branch,core_area_um2,1.4897e+06
+pimc_branch,die_area_um2,1.51602e+06
+pimc_branch,excepted_endpoints,252
 pimc_branch,exceptions,16
-pimc_branch,hold_slack_ns,0.029407
+pimc_branch,hold_slack_ns,0.02421
 pimc_branch,max_delays_ns,5
 pimc_branch,period_ns,7.2338
-pimc_branch,power_mw,50.8308
-pimc_branch,setup_slack_ns,0.091569
-pimc_branch,synth_cells,32360
-pimc_branch,timed_endpoints,20756
-pimc_branch,wire_length_um,1.99489e+06
+pimc_branch,power_mw,51.1358
+pimc_branch,setup_slack_ns,0.192421
+pimc_branch,synth_cells,33131
+pimc_branch,timed_endpoints,20758
+pimc_branch,wire_length_um,2.02e+06
 pimc_top,bench_cycles,43659
 pimc_top,bench_latency_spread_cycles,0.116
 pimc_top,bench_release_latency_cycles,5

@@ -22,8 +22,13 @@ step() {
 }
 
 # The sign-off command, branch first: the top's run reads the branch's
-step branch-signoff signoff run signoff/pimc_branch.toml -j "$threads" --out build/signoff/pimc_branch
-step top-signoff signoff run signoff/pimc_top.toml -j "$threads" --out build/signoff/pimc_top
+# RECORD=1 renews runs/signoff.csv from these runs.
+record=()
+if [ "${RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
+step branch-signoff signoff run signoff/pimc_branch.toml -j "$threads" "${record[@]}" --out build/signoff/pimc_branch
+step top-signoff signoff run signoff/pimc_top.toml -j "$threads" "${record[@]}" --out build/signoff/pimc_top
 
 # Floorplan targets on each final database
 step branch-floorplan env LEVEL=pimc_branch DATABASE=build/pimc_branch/final.odb \
@@ -46,6 +51,12 @@ step reset-x scripts/reset_x/run.sh \
 
 # TopMetal2 spacing on the chip's GDS
 step top-tm2-spacing python3 scripts/tm2_spacing.py build/pimc_top/final.gds pimc_top
+
+# Antennas on the chip's GDS, with the kit's deck read strictly, for the nets
+# that cross the branch edge (the sign-off's antenna check reads the
+# branches' abstracts, which carry no antenna values)
+step top-antenna-strict env THREADS="$threads" scripts/antenna_strict/run.sh \
+  build/pimc_top/final.gds pimc_top build/own/antenna_strict
 
 for name in "${missed[@]}"; do
   echo "missed: $name"
