@@ -48,11 +48,8 @@ pimc_branch_MACRO_LEFS := $(SRAM_LEFS)
 pimc_branch_MACRO_LIBS_SLOW := $(SRAM_LIBS_SLOW)
 pimc_branch_MACRO_LIBS_TYPICAL := $(SRAM_LIBS_TYPICAL)
 pimc_branch_MACRO_LIBS_FAST := $(SRAM_LIBS_FAST)
-# ABC's delay target, in ps, against the 7234 ps core clock. The branch
-# meets timing with the period itself. At the top, the period let ABC relax
-# the LMS updater's multiplier rows to 6.7 ns after placement, 0.6 ns over
-# (runs/2026-12-25-second-pass.rst), so the top asks for 5000.
-pimc_branch_ABC_DELAY_PS := 7234
+pimc_branch_CLOCK_PERIOD_PS := 7234
+pimc_branch_SYNTH_BOOTH := 1
 
 # Top, with the placed branch as a hard macro
 TOP := $(BUILD_ROOT)/pimc_top
@@ -66,7 +63,11 @@ pimc_top_MACRO_LIBS_SLOW := $(BRANCH_VIEWS)/pimc_branch_slow.lib
 pimc_top_MACRO_LIBS_TYPICAL := $(BRANCH_VIEWS)/pimc_branch_typical.lib
 pimc_top_MACRO_LIBS_FAST := $(BRANCH_VIEWS)/pimc_branch_fast.lib
 pimc_top_MACROS := $(pimc_top_MACRO_LEFS) $(pimc_top_MACRO_LIBS_SLOW) $(pimc_top_MACRO_LIBS_FAST)
-pimc_top_ABC_DELAY_PS := 5000
+pimc_top_CLOCK_PERIOD_PS := 7234
+# Yosys's Booth multipliers made the LMS updater's 17 x 6 rows 5.1 ns deep
+# in the synthesized netlist with no wires, against 2.3 ns without, for the
+# same area; the branch keeps them, as signed off.
+pimc_top_SYNTH_BOOTH := 0
 
 # Environment of every tool run for level $(1)
 level_env = DESIGN=$(1) \
@@ -77,7 +78,8 @@ level_env = DESIGN=$(1) \
   MACRO_LIBS_SLOW="$($(1)_MACRO_LIBS_SLOW)" \
   MACRO_LIBS_TYPICAL="$($(1)_MACRO_LIBS_TYPICAL)" \
   MACRO_LIBS_FAST="$($(1)_MACRO_LIBS_FAST)" \
-  ABC_DELAY_PS=$($(1)_ABC_DELAY_PS) \
+  CLOCK_PERIOD_PS=$($(1)_CLOCK_PERIOD_PS) \
+  SYNTH_BOOTH=$($(1)_SYNTH_BOOTH) \
   SDC_FUNC=constraints/$(1).func.sdc \
   SDC_SHIFT=constraints/$(1).shift.sdc
 

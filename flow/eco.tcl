@@ -141,7 +141,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical ne ""} {
   global_route -start_incremental
   if {$mode eq "func"} {
     buffer_overloaded_drivers sg13g2_buf_4
-    repair_design
+    repair_design -slew_margin $eco_slew_margin
   }
   # Here setup may also buffer: the last misses are long wires from
   # small drivers, which sizing alone left short.

@@ -65,7 +65,7 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/globa
 # or come in.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin $slew_margin -cap_margin 20
 repair_timing -setup -skip_buffering -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

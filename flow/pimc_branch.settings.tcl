@@ -24,6 +24,8 @@ set pin_layer Metal3
 
 # Placement
 set place_density 0.62
+# repair_design keeps each slew this far (%) under the kit's 2.5 ns limit
+set slew_margin 20
 # Port buffers beside their pins, so that the views' pin loads are short
 set port_buffers_at_pins 1
 
@@ -86,6 +88,7 @@ set extraction_rc {slow {1.0 1.12} typical {1.0 1.0} fast {1.0 0.88}}
 # ECO on the routed level
 set eco_setup_margin 0.05
 set eco_hold_margin 0.03
+set eco_slew_margin 0
 # A clock gate's enable path with less setup slack than the margin gets a
 # buffer behind each driver on it that slews over this
 set eco_gating_slew 0.5

@@ -17,6 +17,15 @@ set vertical_pin_layer Metal2
 
 # Placement
 set place_density 0.60
+# repair_design keeps each slew this far (%) under the kit's 2.5 ns limit.
+# The top's nets run up to 2.3 mm across the branches, and with the limit
+# itself write data reached a branch pin at 2.5 ns, where the branch's
+# first cell took 1.25 ns in flat timing; the branch's view gives that pin
+# one setup figure, at a sharp edge, whatever the slew. 70% keeps every slew
+# under 0.75 ns.
+set slew_margin 70
+# Global placement's buffers come out before repair_design
+set remove_placement_buffers 1
 
 # Routing
 set signal_layers Metal2-TopMetal1
@@ -80,6 +89,7 @@ set extraction_rc {slow {1.0 1.12} typical {1.0 1.0} fast {1.0 0.88}}
 # ECO on the routed level
 set eco_setup_margin 0.05
 set eco_hold_margin 0.03
+set eco_slew_margin 70
 # A clock gate's enable path with less setup slack than the margin gets a
 # buffer behind each driver on it that slews over this
 set eco_gating_slew 0.5

@@ -55,12 +55,32 @@ if {[info exists port_buffers_at_pins] && $port_buffers_at_pins} {
   place_port_buffers
 }
 
+# Placement's own buffers
+# Timing-driven global placement keeps the buffers that its repair_design
+# put in (place*), for wires as long as they were at that moment. At the top
+# they came to sit on the LMS updater's multiplier rows, each driving 10 to
+# 20 fF once the cells had moved, about 1 ns of a path 0.6 ns over. The top
+# takes them out, and repair_design below buffers again where the placed
+# wires need it.
+if {[info exists remove_placement_buffers] && $remove_placement_buffers} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[string match place* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names]} {
+    remove_buffers {*}[get_cells $names]
+  }
+  puts "placement buffers: [llength $names] removed"
+}
+
 # Slew, capacitance and fanout
 # repair_design passes over nets held by case analysis, which would leave
 # the scan enable tree unbuffered, so it runs with scan_en and scan_mode free.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin $slew_margin -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Setup, at both corners

@@ -29,7 +29,9 @@ memory_map
 opt_clean
 
 # Generic synthesis
-synth -top $top -flatten -booth -run :fine
+# Booth multipliers only where the level asks (SYNTH_BOOTH): at the top the
+# LMS updater's 17 x 6 rows came out 5.1 ns deep with them, 2.3 ns without.
+synth -top $top -flatten {*}[expr {$::env(SYNTH_BOOTH) ? {-booth} : {}}] -run :fine
 synth -top $top -run fine:check -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
@@ -48,11 +50,8 @@ dfflibmap -liberty $slow_lib {*}$dont_use
 opt
 
 # Logic, without the buffering of ABC's stock scripts
-# ABC maps for a delay target and then recovers area on every path up to
-# it, in a model with no wires, no clock tree and no setup time. Each level
-# gives its target (ABC_DELAY_PS) under the clock period by what those take.
 setundef -zero
-abc -liberty $slow_lib {*}$dont_use -D $::env(ABC_DELAY_PS) \
+abc -liberty $slow_lib {*}$dont_use -D $::env(CLOCK_PERIOD_PS) \
   -script $::env(FLOW_DIR)/abc.script -constr $::env(FLOW_DIR)/abc.constr
 splitnets
 opt_clean -purge
