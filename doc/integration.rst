@@ -31,10 +31,11 @@ mean arrival of the block's clock at its registers, not from the clock pin.
 The chip's clock tree must therefore clock the DFE, the CPRI framer and the
 register bus master with the same insertion delay as the block's own tree.
 The routed block's mean ``core_clk`` arrival at its own top-level registers
-is 2.45 ns at the slow corner, 1.53 ns at the typical and 1.04 ns at the
-fast one, and ``cfg_clk``'s is 2.59, 1.62 and 1.09 ns (whole sign-off run of
-the first full pass). Inside the branches the mean ``core_clk`` arrival is
-later, by about 0.6 ns at slow, which the next pass balances.
+is 3.23 ns at the slow corner, 2.02 ns at the typical and 1.38 ns at the
+fast one, and ``cfg_clk``'s is 3.39, 2.11 and 1.42 ns (the clean-checkout
+sign-off run of the second pass). The top's registers are balanced to the
+branches' own: across both levels the core registers' arrivals spread by
+0.64 ns at slow.
 
 Resets and SYSREF
 =================
@@ -53,5 +54,14 @@ Views
 ``build/LEVEL/``, the GDS (``final.gds``) and in ``views/`` an abstract LEF,
 a Liberty timing view and a SPEF for the slow, typical and fast corners
 (each written in a session of its own), the functional SDC each view was
-made with, and the netlist. The Liberty views give each input pin its gate
-capacitance only, not the wire behind it inside the block.
+made with, and the netlist. Each Liberty view is timed on its corner's
+extracted SPEF, so its pin loads and clock tree paths include the block's
+wires; every input of the branch goes first to a port buffer beside its pin.
+The views' setup and hold figures at an input are single values, taken at a
+sharp edge: the top keeps its slews under 0.75 ns, and the chip should keep
+those at the block's own inputs as short.
+
+Antenna protection. The abstract LEFs carry no antenna values. Each branch
+input has a diode beside its port buffer, and the top has one beside each
+gate that a branch drives. A chip that routes to the top's pins with long
+wires should put its own diodes beside them.

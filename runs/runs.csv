@@ -17,3 +17,8 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,comm
 2026-12-25-landing-check,2026-12-25,pimc_top,detail_place,0.060,0.000,0.089,-,-,228836,16340,853d005,clean clone; placed against views of the branch placed in the same run; ideal clocks; not routed
 2026-12-25-first-full-pass,2026-12-25,pimc_branch,signoff,0.092,0.000,0.029,0,0,673197,39457,576f82e,whole sign-off OPEN (rtl); DRC and LVS clean; IR 0.047%
 2026-12-25-first-full-pass,2026-12-25,pimc_top,signoff,-0.023,-0.027,0.049,0,0,250124,17391,576f82e,whole sign-off FAIL on one setup item; levels open; flat setup -2.810 ns
+2026-12-25-second-pass,2026-12-25,pimc_branch,signoff,0.192,0.000,0.024,0,0,681169,40632,39eb557-dirty,10 threads; whole sign-off PASS; views read their SPEF; port buffers at pins; edge diodes
+2026-12-25-second-pass,2026-12-25,pimc_top,eco,-0.524,-9.996,0.043,-,-,-,-,ee8a745-dirty,10 threads; no Booth multipliers; placement buffers removed; mem_ack to LMS residual misses
+2026-12-25-second-pass,2026-12-25,pimc_top,eco,-0.561,-,0.050,-,-,-,-,ee8a745-dirty,6 threads; three ECO rounds (-0.524 -0.465 -0.561); not kept
+2026-12-25-second-pass,2026-12-25,pimc_branch,signoff,0.192,0.000,0.024,0,0,681169,40632,ee8a745,clean clone; make signoff RECORD=1 at 8 threads; whole sign-off PASS
+2026-12-25-second-pass,2026-12-25,pimc_top,signoff,-0.524,-9.996,-0.198,0,0,261609,17799,ee8a745,clean clone; whole sign-off FAIL on slack and electrical (listed after); levels pass; flat setup -0.425 ns

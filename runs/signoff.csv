@@ -20,16 +20,16 @@ pimc_top,bench_cycles,43659
 pimc_top,bench_latency_spread_cycles,0.116
 pimc_top,bench_release_latency_cycles,5
 pimc_top,bench_sample_interval_cycles,4
-pimc_top,cell_area_um2,250124
+pimc_top,cell_area_um2,261609
 pimc_top,core_area_um2,7.79753e+06
 pimc_top,die_area_um2,7.84535e+06
 pimc_top,excepted_endpoints,26
 pimc_top,exceptions,12
-pimc_top,hold_slack_ns,0.048749
+pimc_top,hold_slack_ns,-0.197606
 pimc_top,max_delays_ns,5
 pimc_top,period_ns,7.2338
-pimc_top,power_mw,219.063
-pimc_top,setup_slack_ns,-0.023169
-pimc_top,synth_cells,13117
+pimc_top,power_mw,221.007
+pimc_top,setup_slack_ns,-0.523959
+pimc_top,synth_cells,13060
 pimc_top,timed_endpoints,7981
-pimc_top,wire_length_um,1.52828e+06
+pimc_top,wire_length_um,1.5797e+06

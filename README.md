@@ -15,83 +15,85 @@ our own Yosys and OpenROAD Tcl, one script a stage, driven by make.
 
 ## Status
 
-The design is not signed off. Both levels go from synthesis to GDS
-(`make signoff`), and the sign-off command has run whole on each. The RTL is
-frozen at commit b7947c8: from there on an RTL change needs a reason from a
-report, a review or a failing test.
+The branch is signed off; the top is not. `make signoff RECORD=1` ran in
+one piece from a clean checkout of commit ee8a745: both levels from
+synthesis to GDS, the sign-off command on each, then the project's own
+checks. Its figures are recorded in `runs/2026-12-25-second-pass.rst` and
+`runs/signoff.csv`. The RTL is frozen at commit b7947c8: from there on an
+RTL change needs a reason from a report, a review or a failing test.
 
-Figures come from the runs named in the table, recorded in
-`runs/2026-12-25-first-full-pass.rst`; the sign-off runs are the whole
-`signoff run` of each level on the layout built at commit 576f82e. The
-layout figures are the sign-off command's own, on its fresh extraction.
+Figures come from that run (sign-off runs with `--record`, own checks on
+the sign-off's netlists and SPEFs) unless another run is named. The layout
+figures are the sign-off command's own, on its fresh extraction.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with OCV, branch | 7.2338 ns, slack >= 0 | +0.092 ns, no endpoint missed | sign-off `pimc_branch` |
-| Core clock, setup at slow with OCV, top | 7.2338 ns, slack >= 0 | -0.023 ns on 2 of 3,809 endpoints (listed in `signoff/pending`) | sign-off `pimc_top` |
-| Hold, every mode and corner, branch | slack >= 0 | +0.029 ns (fast) | sign-off `pimc_branch` |
-| Hold, every mode and corner, top | slack >= 0 | +0.049 ns (fast, shift mode) | sign-off `pimc_top` |
-| Flat timing across both levels | slack >= 0 | setup -2.810 ns (TNS -283 ns), hold -0.215 ns: missed (see open items) | `scripts/flat_timing` |
-| Core clock insertion and skew, flat | 5.1 ns, 0.8 ns | insertion 3.66 ns slow, 1.61 ns fast; skew 1.28 ns slow (missed), 0.60 ns fast | `scripts/flat_timing` |
-| Lane clock insertion and skew, flat | 4.6 ns, 0.5 ns | insertion 1.34 to 1.87 ns slow; skew 0.17 ns slow, 0.06 ns fast | `scripts/flat_timing` |
-| Branch tree's share of the core insertion | 2.3 ns | 2.06 ns mean register arrival at slow, skew 0.33 ns | sign-off `pimc_branch` |
-| Gray pointer bits, spread and delay, both corners | 1.5 ns, 5.0 ns | delay at most 0.48 ns, spread at most 0.08 ns, every bus at both corners | `scripts/flat_timing` |
-| Static IR drop, branch | 1.5% | 0.047% (0.57 mV) | sign-off `pimc_branch` |
-| Static IR drop, top | 1.5% | 0.047% (0.57 mV) | sign-off `pimc_top` |
+| Verdict, branch | SIGNOFF PASS | PASS, 29 checks passed | sign-off `pimc_branch` |
+| Verdict, top | SIGNOFF PASS | FAIL: `slack` and `electrical` (now listed in `signoff/pending`, so that the next run reads OPEN); `levels` passes | sign-off `pimc_top` |
+| Core clock, setup at slow with OCV, branch | 7.2338 ns, slack >= 0 | +0.192 ns | sign-off `pimc_branch` |
+| Core clock, setup at slow with OCV, top | 7.2338 ns, slack >= 0 | -0.524 ns on 74 of 3,809 endpoints (TNS -9.996 ns) | sign-off `pimc_top` |
+| Hold, every mode and corner, branch | slack >= 0 | +0.024 ns (shift, fast) | sign-off `pimc_branch` |
+| Hold, every mode and corner, top | slack >= 0 | func +0.046 ns; shift -0.198 ns at the lane pins, on the branch's view (flat: no miss) | sign-off `pimc_top` |
+| Electrical limits, top | the kit's | 3 pins at 2.521 ns of slew (2.507), 2 drivers over 300 fF (394 fF) | sign-off `pimc_top` |
+| Flat timing across both levels | slack >= 0 | setup -0.425 ns at slow (TNS -4.971 ns); hold met in both modes at both corners (+0.046 ns) | `scripts/flat_timing` |
+| Core clock insertion and skew, flat | 5.1 ns, 0.8 ns | insertion 3.774 ns slow, 1.639 ns fast; skew 0.641 ns slow, 0.312 ns fast | `scripts/flat_timing` |
+| Lane clock insertion and skew, flat | 4.6 ns, 0.5 ns | insertion 1.31 to 1.97 ns slow; skew at most 0.085 ns | `scripts/flat_timing` |
+| Branch tree's share of the core insertion | 2.3 ns | 2.106 ns mean register arrival at slow, skew 0.355 ns | sign-off `pimc_branch` |
+| Gray pointer bits, spread and delay, both corners | 1.5 ns, 5.0 ns | delay at most 0.534 ns, every bus at both corners | `scripts/flat_timing` |
+| Static IR drop, branch | 1.5% | 0.060% (0.72 mV) | sign-off `pimc_branch` |
+| Static IR drop, top | 1.5% | 0.163% (1.96 mV) | sign-off `pimc_top` |
 | DRC, branch (main and extra rules) | no marker | 0 | sign-off `pimc_branch` |
 | DRC, top (main and extra rules) | no marker | 0, the branches taken as signed black boxes | sign-off `pimc_top` |
 | LVS | every pin on its net | branch passes; top passes | sign-off runs |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 4.0 um, rule does not apply | `scripts/tm2_spacing.py` |
+| Antennas across the branch edge, kit's deck read strictly | no marker | FAIL: 128 markers on 28 gates, cumulative ratio up to 521 against 200 (268 gates before the edge diodes) | `scripts/antenna_strict` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 4.000 um (91 shapes), rule does not apply | `scripts/tm2_spacing.py` |
 | Sample interval | at most 4 cycles | 4 | bench `workload` on RTL |
 | Release to corrected output | at most 6 cycles | 5 | bench `workload` on RTL |
 | Latency spread over link restarts | at most 1 cycle | 0.116 cycles | bench `restarts` on RTL |
-| Partition utilization at the start | 52% | 52.0% of synthesized cells and macros; 58.4% routed | floorplan check |
-| Outline | 3:2 with a 450 um keep-out | 3430.56 x 2286.90 um (7.85 mm2, 1.500), keep-out free of cells, rows, pins and wires | floorplan check |
-| Branch outline | strip | 2791.68 x 540.54 um (1.51 mm2) | sign-off `pimc_branch` |
+| Partition utilization at the start | 52% | 52.0% of synthesized cells and macros; 58.6% routed | floorplan check |
+| Outline | 3:2 with a 450 um keep-out | 3430.56 x 2286.90 um (7.85 mm2, 1.500), keep-out clear | floorplan check |
+| Branch outline | strip | 2804.64 x 540.54 um (1.52 mm2) | sign-off `pimc_branch` |
 | Channels between partitions | at most 30 um | 26.46 um, no cell in them | floorplan check |
-| Branch size | about 18,000 cells | 32,360 synthesized at K = 3; 39,457 placed | sign-off `pimc_branch` |
-| Power, workload | reported | branch 50.8 mW, whole block 219.1 mW | sign-off runs |
-| Scan shift through all 28 chains, every reset synchronizer flop toggled | passes | 122 items, no miss | `scripts/scan_shift` |
-| Control outputs known after the minimum resets, four-state | passes | RTL and final netlists, 176 items, no miss | `scripts/reset_x` |
+| Branch size | about 18,000 cells | 33,131 synthesized at K = 3; 40,632 placed | sign-off `pimc_branch` |
+| Whole block size | about 83,000 cells | 145,105 over both levels | sign-off `pimc_top` |
+| Power, workload | reported | branch 51.1 mW, whole block 221.0 mW | sign-off runs |
+| Scan shift through all 28 chains, every reset synchronizer flop toggled | passes | PASS, 122 items, no miss | `scripts/scan_shift` |
+| Control outputs known after the minimum resets, four-state | passes | PASS, RTL and final netlists, 176 items, no miss | `scripts/reset_x` |
 
 What is closed: the specification, interface and design review; the
 reference model; the RTL of every unit at K = 3, frozen; the bench, all ten
 runs passing on the RTL and on the synthesized and final netlists of both
 levels; coverage (top 98.4% of lines, 98.1% of branches; branch 99.6% and
-99.2%) and mutants (both levels over their bars); both levels routed to GDS
-with no DRC or LVS fault at either level; the views of both levels from their routed
-layout; the project's own post-layout checks.
+99.2%) and mutants (both levels at or over their bars); the branch, signed
+off; both levels routed to GDS with no DRC or LVS fault; the views of both
+levels from their routed layout, now timed on their extracted wires; flat
+hold, flat clock insertion and skew, and the Gray buses across both levels.
 
 What is open is listed in `signoff/pending`, each row with its figure and
-cause, and in the run record: 
+cause, and in the run record:
 
-- The branch's `rtl` check: 1,556 of 4,929 registers' next states are not
-  shown equal to the RTL, all in datapath pipelines downstream of 849
-  registers that the check pairs with none. `equiv` passes and the bench
-  passes on the synthesized and final netlists (`gatesim`), but the cause is
-  not found. The branch's run is therefore OPEN, and the top's `levels` item
-  with it.
-- Top setup -0.023 ns on 2 endpoints, a clock-gating check from the LMS
-  updater's state to the NCO setting registers' gates (core to cfg), which
-  the ECO's repair left.
-- Flat timing across both levels misses, though each level meets its own
-  sign-off timing: setup -2.81 ns on paths from the AXI block's write data
-  into the branches' memory ports, where a weak top driver meets a long wire
-  inside the branch that the branch's Liberty view does not carry in its pin
-  capacitance (the view counts no wire behind the pin); hold -0.22 ns at the
-  top's output ports, whose budgets count from the mean arrival of all
-  registers; and core clock skew 1.28 ns at slow against 0.8 ns, since the
-  top's registers are clocked about 0.6 to 1.2 ns ahead of the branch
-  registers. The fixes are input buffers at the branch pins, a view with the
-  pin's wire load, and a longer top register tree.
-- The antenna protection of nets that cross the branch edge: the branch's
-  abstract carries no antenna values, so neither the sign-off nor the
-  flow's own antenna check sees those nets; the kit's stricter antenna deck
-  has not been run on the top's GDS.
-- `make signoff` has not run in one piece from a clean checkout: its parts
-  ran in sequence this session, from the commits named in the run record.
-- The branch is about 1.8 times its planned size (32,360 synthesized cells
-  against 18,000), and the whole block 142,078 cells against 83,000.
+- Top setup, -0.524 ns on 74 endpoints: from each branch's `mem_ack` into
+  the LMS updater's `residual` registers, and from the LMS state to the AXI
+  block's `tx_delay` registers. `mem_ack` leaves a branch 4.74 ns after the
+  clock at its pin, inside the branch's output budget, and the top's logic
+  after it takes about 4 ns more, so the budget split between the levels
+  leaves the top's side short. The first pass's branch view, with no wire
+  in it, gave `mem_ack` 3.06 ns from the clock pin. Flat timing finds the
+  same paths, at -0.425 ns.
+- Top hold in scan shift, -0.198 ns at the lane pins on the branch's view,
+  where flat timing finds no miss. The ECO's shift pass had left +0.113 ns
+  there; its functional pass after it does not time shift mode.
+- Top electrical limits: three pins over the slew limit and two drivers
+  over the load limit, all on buffers that the ECO's own repair added,
+  since it times the wires it adds on wire load models until the next
+  extraction.
+- Antennas on the chip's GDS, with the kit's deck read strictly: 28 gates
+  still over the ratio (up to 521 against 200), most of them branch input
+  buffers within 40 um of the branch's east edge and a few top gates in the
+  column, where the edge diode is not joined to the gate below the layer
+  that carries the long wire. The edge diodes took the count from 268 gates.
+- The branch is about 1.8 times its planned size (33,131 synthesized cells
+  against 18,000), and the whole block 145,105 cells against 83,000.
 
 ## Sign-off
 
@@ -100,17 +102,20 @@ cause, and in the run record:
 `signoff/pimc_top.toml`, and then the project's own checks: the floorplan
 check on each final database, flat timing with clock insertion, skew and the
 Gray buses across both levels, the scan shift through every chain, the
-four-state reset simulation, and TopMetal2 spacing. Only the sign-off
-command's SIGNOFF PASS counts as signed off; the own checks cover what it
-does not judge (flat timing across the hierarchy, scan chains, TM2.bR).
-Both levels run the kit's main and extra DRC rules. The top's DRC and LVS
-take each branch as a black box once the branch's own run has passed them
-on the same GDS, so the branch is signed off first.
+four-state reset simulation, TopMetal2 spacing, and the antenna check of
+the chip's GDS with the kit's deck read strictly. `make signoff RECORD=1`
+also renews `runs/signoff.csv`. Only the sign-off command's SIGNOFF PASS
+counts as signed off; the own checks cover what it does not judge (flat
+timing across the hierarchy, scan chains, TM2.bR, the antennas of nets that
+cross the branch edge, which the branch's abstract hides from it). Both
+levels run the kit's main and extra DRC rules. The top's DRC and LVS take
+each branch as a black box once the branch's own run has passed them on the
+same GDS, so the branch is signed off first.
 
-Verdicts at the landing: `pimc_branch` OPEN (its `rtl` item, listed);
-`pimc_top` FAIL on one setup item of -0.023 ns, listed in `signoff/pending`
-since, so that the next run reads OPEN unless something else breaks, and
-`levels` OPEN through the branch.
+Verdicts of the clean-checkout run at commit ee8a745: `pimc_branch`
+SIGNOFF PASS; `pimc_top` SIGNOFF FAIL on `slack` and `electrical`, whose
+items are listed in `signoff/pending` since, so that its next run reads OPEN
+unless something else breaks.
 
 ## Layout of the repository
 
@@ -142,7 +147,7 @@ project's sign-off. Only its verdict SIGNOFF PASS counts as signed off.
 | `make ci` | the landing checks (the test command, which `.ci/run` calls) |
 | `make branch`, `make top` | each level from synthesis to GDS and its views |
 | `make branch-route`, `make top-route` | each level to its final database only |
-| `make signoff` | both levels, both sign-off runs and the own checks |
+| `make signoff` | both levels, both sign-off runs and the own checks; `RECORD=1` renews `runs/signoff.csv` |
 | `make images`, `make routed-images` | the layout pictures in `doc/images/` |
 | `make synth-sweep` | trial synthesis of the branch at K = 3 to 6 |
 | `python3 -m pytest model` | the reference model's own checks |
