@@ -51,9 +51,17 @@ set column_inputs [get_ports {sync_* mem_req mem_write mem_select[*] mem_address
 set_input_delay {*}$core_arrival -max 3.0 $column_inputs
 set_input_delay {*}$core_arrival -min 0.0 $column_inputs
 
-set column_outputs [get_ports {rxout_* stat_* mem_ack mem_rdata[*]}]
+set column_outputs [get_ports {rxout_* stat_* mem_rdata[*]}]
 set_output_delay {*}$core_arrival -max 3.0 $column_outputs
 set_output_delay {*}$core_arrival -min 0.0 $column_outputs
+
+# mem_ack decides in the same cycle which branch the top's LMS updater and
+# register bridge take their answer from, through about 4 ns of the top's
+# logic, so the branch keeps it to 2 ns after the clock: the reset gate in
+# front of it sits on the reset synchronizer's output, and with the common
+# 3.0 ns budget it left the branch 4.74 ns after the clock at the pin.
+set_output_delay {*}$core_arrival -max 5.0 [get_ports mem_ack]
+set_output_delay {*}$core_arrival -min 0.0 [get_ports mem_ack]
 
 # Scan ports, idle in this mode but still timed
 set scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]

@@ -28,6 +28,12 @@ set place_density 0.62
 set slew_margin 20
 # Port buffers beside their pins, so that the views' pin loads are short
 set port_buffers_at_pins 1
+# Input port buffers: the top's wire to each input pin, up to 2 mm, counts
+# into the antenna ratio of the gate behind the pin. With sg13g2_buf_1 there
+# the chip's GDS, read strictly, gave ratios up to 521 against 200 on lane and
+# control inputs whose edge diode the router had joined only through Metal4
+# or Metal5.
+set input_port_buffer sg13g2_buf_8
 
 # Routing
 set signal_layers Metal2-Metal5

@@ -8,8 +8,16 @@ set block [ord::get_db_block]
 
 # Port buffers
 # buffer_ports leaves out the inputs under case analysis, so scan_en and
-# scan_mode get theirs by hand, beside their pins.
-buffer_ports -inputs -outputs
+# scan_mode get theirs by hand, beside their pins. A level may give its
+# inputs a larger buffer: a partition's input gate carries the antenna of
+# the top's wire to its pin as well as its own, and sg13g2_buf_8 has four
+# times the gate area of sg13g2_buf_1, so a quarter of the ratio.
+if {[info exists input_port_buffer]} {
+  buffer_ports -inputs -buffer_cell $input_port_buffer
+  buffer_ports -outputs
+} else {
+  buffer_ports -inputs -outputs
+}
 foreach port {scan_en scan_mode} {
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]

@@ -50,9 +50,17 @@ modes = ["func"]
 input_ns = [0.0, 3.0]
 
 [[timing.port]]
-name = ["rxout_*", "stat_*", "mem_ack", "mem_rdata*"]
+name = ["rxout_*", "stat_*", "mem_rdata*"]
 modes = ["func"]
 output_ns = [0.0, 3.0]
+
+# mem_ack selects the answer in the top's LMS updater and register bridge
+# in the same cycle, through about 4 ns of the top's logic: the branch keeps
+# it to 2 ns after its clock.
+[[timing.port]]
+name = ["mem_ack"]
+modes = ["func"]
+output_ns = [0.0, 5.0]
 
 # Scan ports carry no data in functional mode but stay timed there, on the
 # budget of the other column ports (15 ns for the lane chain).
