@@ -152,7 +152,7 @@ $(BUILD_ROOT)/%/9_cts.odb: $(BUILD_ROOT)/%/8_detail_place.odb $(FLOW_DIR)/cts.tc
 	$(call openroad_stage,cts)
 
 # Global routing and antenna repair
-$(BUILD_ROOT)/%/10_global_route.odb: $(BUILD_ROOT)/%/9_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/stage_report.tcl $(STAGE_INPUTS)
+$(BUILD_ROOT)/%/10_global_route.odb: $(BUILD_ROOT)/%/9_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/edge_diodes.tcl $(FLOW_DIR)/stage_report.tcl $(STAGE_INPUTS)
 	$(call openroad_stage,global_route)
 
 # Detailed routing and fill, with the routed DEF and netlist beside the database
@@ -164,16 +164,24 @@ branch-route: $(BRANCH)/11_detail_route.odb
 # ECO on the routed database: the last setup and hold misses, repaired on
 # parasitics extracted at each corner, inside an incremental route. It
 # writes the final database with its DEF and netlist.
-$(BUILD_ROOT)/%/final.odb: $$($$*_ECO_INPUT) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/stage_report.tcl $(STAGE_INPUTS)
+$(BUILD_ROOT)/%/final.odb: $$($$*_ECO_INPUT) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/edge_diodes.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/stage_report.tcl $(STAGE_INPUTS)
 	$(call openroad_stage,eco)
 
-# At the top, a pass on the shift constraints repairs hold first: the
-# tester's zero budget at the lane pins binds against the branch views'
-# functional hold arcs there. Its margin of 0.1 ns covers what the sign-off's
-# extraction reads worse at the fast corner (0.05 ns on the first pass).
+# At the top, a functional pass comes first, and a pass on the shift
+# constraints then repairs hold alone: the tester's zero budget at the lane
+# pins binds against the branch views' functional hold arcs there. Its margin
+# of 0.1 ns covers what the sign-off's extraction reads worse at the fast
+# corner (0.05 ns on the first pass) and the last functional pass after it,
+# which repairs what the shift pass's 800 rerouted nets cost: on the run that
+# ended with the shift pass, setup went from -0.042 to -0.116 ns and one hold
+# buffer drove 306 fF. When the functional pass came last alone, with 818
+# nets of its own, it had left the lane pins 0.2 ns short in shift mode.
 pimc_branch_ECO_INPUT = $(BRANCH)/11_detail_route.odb
-pimc_top_ECO_INPUT = $(TOP)/12_shift_hold.odb
-$(BUILD_ROOT)/%/12_shift_hold.odb: $(BUILD_ROOT)/%/11_detail_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/stage_report.tcl $(STAGE_INPUTS) constraints/%.shift.sdc
+pimc_top_ECO_INPUT = $(TOP)/13_shift_hold.odb
+ECO_DEPENDENCIES = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/edge_diodes.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/stage_report.tcl $(STAGE_INPUTS)
+$(BUILD_ROOT)/%/12_eco.odb: $(BUILD_ROOT)/%/11_detail_route.odb $(ECO_DEPENDENCIES)
+	$(call openroad_stage,eco)
+$(BUILD_ROOT)/%/13_shift_hold.odb: $(BUILD_ROOT)/%/12_eco.odb $(ECO_DEPENDENCIES) constraints/%.shift.sdc
 	$(call openroad_stage,eco,ECO_MODE=shift ECO_HOLD_MARGIN=0.1)
 
 branch-route: $(BRANCH)/final.odb

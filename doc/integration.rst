@@ -62,6 +62,9 @@ sharp edge: the top keeps its slews under 0.75 ns, and the chip should keep
 those at the block's own inputs as short.
 
 Antenna protection. The abstract LEFs carry no antenna values. Each branch
-input has a diode beside its port buffer, and the top has one beside each
-gate that a branch drives. A chip that routes to the top's pins with long
-wires should put its own diodes beside them.
+input goes first to an ``sg13g2_buf_8`` port buffer, which has four times
+the gate area of ``sg13g2_buf_1`` and so a quarter of its antenna ratio for
+the same wire, with a diode beside it; the top has a diode beside each gate
+that a branch drives, the gates that its later repairs bring in included. A
+chip that routes to the top's pins with long wires should put its own
+diodes beside them.

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/$::env(DESIGN).settings.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
+source $::env(FLOW_DIR)/edge_diodes.tcl
 set ::clock_tree_built 1
 read_libraries
 read_db $::env(IN_DB)
@@ -22,8 +23,12 @@ proc extract_corners {database tag} {
   set prefix $report_dir/${tag}
   exec env IN_DB=$database SPEF_PREFIX=$prefix {CORNERS=slow fast} \
     openroad -no_init -exit -threads $::env(THREADS) $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
+  read_corners $tag
+}
+proc read_corners {tag} {
+  global report_dir
   foreach corner {slow fast} {
-    read_spef -corner $corner ${prefix}_$corner.spef
+    read_spef -corner $corner $report_dir/${tag}_$corner.spef
   }
 }
 
@@ -141,10 +146,22 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical ne ""} {
   global_route -start_incremental
   if {$mode eq "func"} {
     buffer_overloaded_drivers sg13g2_buf_4
+  }
+  # Every net gets a placement estimate, which the extracted SPEF then
+  # replaces again. The estimate stays the resizer's source for the nets
+  # that its repair touches: with none, each net on a resized or new cell was
+  # timed with no wire at all, and a repair that read +0.096 ns came out at
+  # -0.120 ns once routed and extracted. A net that a buffer above has
+  # split is read from the SPEF as far as its pins still match (STA-1651
+  # names the others).
+  estimate_parasitics -placement
+  read_corners ${tag}_routed
+  if {$mode eq "func"} {
     repair_design -slew_margin $eco_slew_margin
   }
   # Here setup may also buffer: the last misses are long wires from
-  # small drivers, which sizing alone left short.
+  # small drivers, which sizing alone left short (the kit has no
+  # sg13g2_nand2 above drive 2).
   if {$setup_slack < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
@@ -153,6 +170,8 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical ne ""} {
   }
   set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $eco_hold_margin}]
   repair_timing -hold -hold_margin $hold_margin
+  # Diodes for the gates that the repair put on the edge nets
+  add_edge_diodes $antenna_diode $edge_diode_inputs $edge_diode_blocks
   detailed_placement
   set after [cell_places]
 

@@ -61,13 +61,22 @@ set clock_balance_buffer sg13g2_buf_4
 set clock_cluster_diameter 60
 set clock_buffer_distance 200
 set clock_ndr root_only
-set setup_margin 0.3
+# Setup is repaired after the tree with this margin for the routed wires:
+# the top's nets cross up to 2.3 mm of the column, and its slack read 0.45 ns
+# worse at global routing than after the tree, and 0.5 ns worse extracted.
+set setup_margin 0.6
 set hold_margin 0.05
 set clock_layers Metal4-Metal5
 set clock_wire_layer Metal4
 
 # Global routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Setup repair at global routing keeps a margin for extraction, and takes
+# out no buffer: it runs after repair_design, so a buffer taken out there
+# hands its loads back to a driver that nothing checks again for the fanout
+# limit of 8 before the ECO.
+set route_setup_margin 0.15
+set route_keep_buffers 1
 set antenna_diode sg13g2_antennanp
 # Diodes at the partitions' edges: beside each gate that a branch drives
 set edge_diode_inputs 0
@@ -89,7 +98,11 @@ set extraction_rc {slow {1.0 1.12} typical {1.0 1.0} fast {1.0 0.88}}
 # ECO on the routed level
 set eco_setup_margin 0.05
 set eco_hold_margin 0.03
-set eco_slew_margin 70
+# The ECO's repair_design keeps to the kit's own limits. With the 70% margin
+# of the earlier stages, and before the ECO estimated the wires it touches,
+# it had put an sg13g2_buf_1 on a branch's mem_ack, which then drove 170 fF
+# at a 1.1 ns slew and took setup from -0.067 to -0.514 ns.
+set eco_slew_margin 0
 # A clock gate's enable path with less setup slack than the margin gets a
 # buffer behind each driver on it that slews over this
 set eco_gating_slew 0.5
