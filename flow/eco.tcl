@@ -133,12 +133,17 @@ puts [format "eco: setup %.3f ns, hold %.3f ns before repair" $setup_slack $hold
 if {$electrical ne ""} {
   puts "eco: electrical limits broken before repair\n$electrical"
 }
+# A pass repairs what is under its margins, not only what fails: each pass
+# reroutes nets, and the extraction after the top's last one read setup at
+# +0.009 ns where the repair of a miss would have aimed at the margin.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $eco_hold_margin}]
+set repair_setup [expr {$mode eq "func" && $setup_slack < $eco_setup_margin}]
+set repair_hold [expr {$hold_slack < $hold_margin}]
 if {$mode ne "func"} {
-  set setup_slack 0.0
   set electrical ""
 }
 
-if {$setup_slack < 0 || $hold_slack < 0 || $electrical ne ""} {
+if {$repair_setup || $repair_hold || $electrical ne ""} {
   # Repair inside an incremental route
   # Fill comes out so that cells can move and grow, and goes back after.
   set before [cell_places]
@@ -162,13 +167,12 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical ne ""} {
   # Here setup may also buffer: the last misses are long wires from
   # small drivers, which sizing alone left short (the kit has no
   # sg13g2_nand2 above drive 2).
-  if {$setup_slack < 0} {
+  if {$repair_setup} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
   if {$mode eq "func"} {
     repair_gating_checks $eco_setup_margin $eco_gating_slew sg13g2_buf_4
   }
-  set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $eco_hold_margin}]
   repair_timing -hold -hold_margin $hold_margin
   # Diodes for the gates that the repair put on the edge nets
   add_edge_diodes $antenna_diode $edge_diode_inputs $edge_diode_blocks
