@@ -50,20 +50,43 @@ proc cell_places {} {
 # repair_design works on its own estimate of the routed wires, which can
 # fall under the extracted load, so each driver over its capacitance limit on
 # the extracted wires gets a buffer: a macro output beside its pin, any other
-# driver halfway to the middle of its loads.
-proc buffer_overloaded_drivers {buffer_cell} {
+# driver halfway to the middle of its loads. A level may also name a band
+# of loads around the kit's default limit of 300 fF: a driver whose extracted
+# load lies in it gets a buffer too, since the sign-off's own extraction can
+# read it a little over (a hold buffer at 300.8 fF where the flow read just
+# under 300). A design-wide limit at the band's foot finds them; a driver
+# over the band's top has a larger limit of its own and is left alone.
+proc buffer_overloaded_drivers {buffer_cell {band {}}} {
   set block [ord::get_db_block]
   sta::redirect_string_begin
-  report_check_types -max_capacitance -violators
+  report_check_types -max_capacitance -violators -digits 4
   set report [sta::redirect_string_end]
+  if {[llength $band] == 2} {
+    lassign $band band_foot band_top
+    set_max_capacitance $band_foot [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators -digits 4
+    set near [sta::redirect_string_end]
+    # A design-wide limit above every cell's own gives each its own again
+    set_max_capacitance 10.0 [current_design]
+    foreach line [split $near "\n"] {
+      if {[regexp {^\S+/\S+\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> load] && $load <= $band_top} {
+        append report "\n$line"
+      }
+    }
+  }
   set dbu [$block getDbUnitsPerMicron]
   set count 0
+  set done {}
   foreach line [split $report "\n"] {
     if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} continue
+    if {[dict exists $done $inst_name/$pin_name]} continue
+    dict set done $inst_name/$pin_name 1
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} continue
     set iterm [$inst findITerm $pin_name]
     set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
     lassign [$iterm getAvgXY] found x y
     if {[[$inst getMaster] isBlock]} {
       # Just outside the macro edge that the pin is on
@@ -150,7 +173,7 @@ if {$repair_setup || $repair_hold || $electrical ne ""} {
   remove_fillers
   global_route -start_incremental
   if {$mode eq "func"} {
-    buffer_overloaded_drivers sg13g2_buf_4
+    buffer_overloaded_drivers sg13g2_buf_4 [expr {[info exists eco_load_band] ? $eco_load_band : {}}]
   }
   # Every net gets a placement estimate, which the extracted SPEF then
   # replaces again. The estimate stays the resizer's source for the nets

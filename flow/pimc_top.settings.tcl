@@ -103,6 +103,11 @@ set eco_hold_margin 0.03
 # it had put an sg13g2_buf_1 on a branch's mem_ack, which then drove 170 fF
 # at a 1.1 ns slew and took setup from -0.067 to -0.514 ns.
 set eco_slew_margin 0
+# Drivers whose extracted load lies within 2% of the kit's 300 fF default
+# limit get a buffer in the ECO: on the clean-checkout run of the third
+# pass, a hold buffer of the shift pass (hold8971) drove 300.8 fF in the
+# sign-off's extraction, where the flow's read just under 300.
+set eco_load_band {0.294 0.306}
 # A clock gate's enable path with less setup slack than the margin gets a
 # buffer behind each driver on it that slews over this
 set eco_gating_slew 0.5
