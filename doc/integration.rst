@@ -31,11 +31,10 @@ mean arrival of the block's clock at its registers, not from the clock pin.
 The chip's clock tree must therefore clock the DFE, the CPRI framer and the
 register bus master with the same insertion delay as the block's own tree.
 The routed block's mean ``core_clk`` arrival at its own top-level registers
-is 3.23 ns at the slow corner, 2.02 ns at the typical and 1.38 ns at the
-fast one, and ``cfg_clk``'s is 3.39, 2.11 and 1.42 ns (the clean-checkout
-sign-off run of the second pass). The top's registers are balanced to the
-branches' own: across both levels the core registers' arrivals spread by
-0.64 ns at slow.
+is 3.14 ns at the slow corner, 1.97 ns at the typical and 1.34 ns at the
+fast one, and ``cfg_clk``'s is 3.23, 2.01 and 1.35 ns (the sign-off run of
+the third pass). The top's registers are balanced to the branches' own:
+across both levels the core registers' arrivals spread by 0.50 ns at slow.
 
 Resets and SYSREF
 =================

@@ -22,3 +22,11 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,comm
 2026-12-25-second-pass,2026-12-25,pimc_top,eco,-0.561,-,0.050,-,-,-,-,ee8a745-dirty,6 threads; three ECO rounds (-0.524 -0.465 -0.561); not kept
 2026-12-25-second-pass,2026-12-25,pimc_branch,signoff,0.192,0.000,0.024,0,0,681169,40632,ee8a745,clean clone; make signoff RECORD=1 at 8 threads; whole sign-off PASS
 2026-12-25-second-pass,2026-12-25,pimc_top,signoff,-0.524,-9.996,-0.198,0,0,261609,17799,ee8a745,clean clone; whole sign-off FAIL on slack and electrical (listed after); levels pass; flat setup -0.425 ns
+2026-12-25-third-pass,2026-12-25,pimc_branch,signoff,0.201,0.000,0.046,0,0,679845,40629,e3dd702-dirty,8 threads; mem_ack budget 5.0 ns; sg13g2_buf_8 input port buffers; whole sign-off PASS (main build)
+2026-12-25-third-pass,2026-12-25,pimc_top,global_route,-0.472,-,0.056,-,-,-,-,e3dd702-dirty,8 threads; setup margins 0.6 after the tree and 0.15 at global route; worst on the CORDIC rows
+2026-12-25-third-pass,2026-12-25,pimc_top,eco,-0.514,-,0.041,-,-,-,-,e3dd702-dirty,8 threads; ECO slew margin 70 put sg13g2_buf_1 on mem_ack; not kept
+2026-12-25-third-pass,2026-12-25,pimc_top,signoff,-0.116,-0.426,0.042,0,0,-,-,e3dd702-dirty,8 threads; passes functional then shift; setup on LMS state to tx_delay; hold8941 at 306.4 fF; not kept
+2026-12-25-third-pass,2026-12-25,pimc_top,eco,0.096,0.000,0.044,-,-,-,-,e3dd702-dirty,8 threads; last functional pass with the ECO's placement estimate and buffering
+2026-12-25-third-pass,2026-12-25,pimc_branch,signoff,0.201,0.000,0.046,0,0,679845,40629,80336db,clean clone of 3c2ca73 pulled to 80336db; make signoff RECORD=1 at 8 threads; whole sign-off PASS
+2026-12-25-third-pass,2026-12-25,pimc_top,signoff,0.083,0.000,0.043,0,0,261304,17661,80336db,clean clone; whole sign-off FAIL on electrical alone (hold8971 at 300.8 fF)
+2026-12-25-third-pass,2026-12-25,pimc_top,signoff,0.091,0.000,0.043,0,0,261348,17664,e40063c,same clone; last ECO pass with the load band; whole sign-off PASS; flat setup +0.022 ns

@@ -3,33 +3,33 @@ pimc_branch,bench_cycles,43659
 pimc_branch,bench_latency_spread_cycles,0.116
 pimc_branch,bench_release_latency_cycles,5
 pimc_branch,bench_sample_interval_cycles,4
-pimc_branch,cell_area_um2,681169
+pimc_branch,cell_area_um2,679845
 pimc_branch,core_area_um2,1.4897e+06
 pimc_branch,die_area_um2,1.51602e+06
 pimc_branch,excepted_endpoints,252
 pimc_branch,exceptions,16
-pimc_branch,hold_slack_ns,0.02421
+pimc_branch,hold_slack_ns,0.045926
 pimc_branch,max_delays_ns,5
 pimc_branch,period_ns,7.2338
-pimc_branch,power_mw,51.1358
-pimc_branch,setup_slack_ns,0.192421
+pimc_branch,power_mw,50.7917
+pimc_branch,setup_slack_ns,0.200511
 pimc_branch,synth_cells,33131
 pimc_branch,timed_endpoints,20758
-pimc_branch,wire_length_um,2.02e+06
+pimc_branch,wire_length_um,2.00504e+06
 pimc_top,bench_cycles,43659
 pimc_top,bench_latency_spread_cycles,0.116
 pimc_top,bench_release_latency_cycles,5
 pimc_top,bench_sample_interval_cycles,4
-pimc_top,cell_area_um2,261609
+pimc_top,cell_area_um2,261348
 pimc_top,core_area_um2,7.79753e+06
 pimc_top,die_area_um2,7.84535e+06
-pimc_top,excepted_endpoints,26
+pimc_top,excepted_endpoints,28
 pimc_top,exceptions,12
-pimc_top,hold_slack_ns,-0.197606
+pimc_top,hold_slack_ns,0.042641
 pimc_top,max_delays_ns,5
 pimc_top,period_ns,7.2338
-pimc_top,power_mw,221.007
-pimc_top,setup_slack_ns,-0.523959
+pimc_top,power_mw,219.423
+pimc_top,setup_slack_ns,0.090749
 pimc_top,synth_cells,13060
-pimc_top,timed_endpoints,7981
-pimc_top,wire_length_um,1.5797e+06
+pimc_top,timed_endpoints,7982
+pimc_top,wire_length_um,1.57158e+06
