@@ -43,3 +43,8 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_sample_interval_cycles"
 max = 4.0
+
+# Outline fixed at RTL freeze: 52% utilization, 2804.64 x 540.54 um
+[[goal]]
+figure = "die_area_um2"
+max = 1516100.0

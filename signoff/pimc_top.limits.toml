@@ -110,3 +110,9 @@ max = 6.0
 [[goal]]
 figure = "bench_max_latency_spread_cycles"
 max = 1.0
+
+# Outline fixed at RTL freeze: partitions at 52% utilization, 3:2,
+# 3430.56 x 2286.90 um
+[[goal]]
+figure = "die_area_um2"
+max = 7845400.0
