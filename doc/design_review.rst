@@ -2,12 +2,14 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and read only the requirements and the plan. Each case below was worked
+The plan was read against the requirements alone before design work. Each
+case below was worked
 through on the plan's numbers and fails as stated; the fix is in the design
 specification. A second set of cases (R9 to R14) came from a later reading
-of the plan and the requirements. The test column names the bench run or the
-flow step that covers the case; where that is not built yet, it says so.
+of the plan and the requirements. The last column names the bench run, flow
+step or script that covers the case. Figures in it are from the run record
+"Third pass: the top's ECO, the mem_ack budget, antennas at the branch edge",
+called the third pass here, in which both levels passed sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +56,8 @@ flow step that covers the case; where that is not built yet, it says so.
        synchronizer reset the whole core domain for a cycle.
      - serious
      - Under ``scan_mode`` every ``reset_sync`` output follows its pin.
-     - scan shift simulation at the top (not built yet)
+     - ``scripts/scan_shift``, the scan shift simulation at the top, which
+       passed in the third pass with 28 chains traced, 122 items and no miss
    * - R5
      - At a set switch the tap-1 terms of one sample used the old thresholds
        and the new weights.
@@ -67,21 +70,30 @@ flow step that covers the case; where that is not built yet, it says so.
      - The branch strip had no area margin at K = 4 and was too small at
        K = 6.
      - serious
-     - The outline is drawn from the first full-size synthesis with scan
-       flip-flops at the chosen K, at 52% utilization.
-     - first synthesis cell count; CI floorplan check
+     - The outline is derived from the synthesis at K = 3 with scan
+       flip-flops at 52% utilization and fixed in the floorplan settings
+       (branch 2804.64 x 540.54 um, top 3430.56 x 2286.90 um), as the design
+       specification gives under Floorplan.
+     - run record "First full-size synthesis: K and the outline";
+       ``scripts/check_floorplan.tcl`` in CI and at sign-off, which read a
+       start utilization of 52.0% in the third pass
    * - R7
      - The core clock path of about 4.4 mm could exceed 5.1 ns of insertion.
      - serious
      - Budget of 2.0 ns in the top trunk and 2.3 ns in the branch, with the
        clock pin at the west side of the east column.
-     - flat insertion and skew script (not built yet)
+     - ``scripts/flat_timing`` across both levels. In the third pass the
+       core insertion was 3.595 ns at slow against 5.1 ns, the skew 0.502 ns
+       at slow and 0.247 ns at fast against 0.8 ns, and the lane clock skew
+       at most 0.112 ns against 0.5 ns.
    * - R8
      - There was no room for the TX reference port buffers west of the
        strips.
      - minor
-     - 30 um west margin and 20 um north and south margins.
-     - top floorplan and the CI floorplan check
+     - 30 um west margin and 20 um north and south margins, 30.24 um and
+       22.68 um on the grid.
+     - top floorplan and ``scripts/check_floorplan.tcl``, which passed in
+       the third pass
    * - R9
      - JESD204B character replacement was never undone, so a frame whose last
        octet repeats the previous frame's left as /F/ (0xFC), an error of
@@ -127,4 +139,5 @@ flow step that covers the case; where that is not built yet, it says so.
      - The core and cfg budgets count from the mean clock arrival at the
        block's registers, and the integration notes give the insertion that
        the chip's tree must match per corner.
-     - sign-off timing (port budgets at the mean arrival)
+     - sign-off timing (port budgets at the mean arrival), SIGNOFF PASS at
+       both levels in the third pass

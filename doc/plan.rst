@@ -12,8 +12,8 @@ and placed four times (``u_branch0`` to ``u_branch3``), and the top
 ``pimc_top`` that holds the four branches, the lane deskew, the shared LMS
 updater, the register bus and the I/O staging.
 
-The ports and registers are specified in the interface specification
-(``doc/interface.rst``). The bit-exact reference model in ``model/`` follows
+The ports and registers are specified in the interface specification. The
+bit-exact reference model in ``model/`` follows
 this document, and where the two disagree this document is right.
 
 Clocks
@@ -154,9 +154,9 @@ unit phasor without an angle.
 
 39797 is 4 * 16384 divided by the CORDIC gain of twelve iterations
 (1.6467602), so the phasor has a magnitude of 16384. The envelope keeps the
-gain and is G |x| / 2; thresholds are given in the same units. For x = 0 the
+gain and is G \|x\| / 2; thresholds are given in the same units. For x = 0 the
 envelope is 0 and the phasor is whatever the iterations leave, which is
-harmless since every basis term is then scaled by |0 - T_k| against weights
+harmless since every basis term is then scaled by \|0 - T_k\| against weights
 that the LMS fits.
 
 NCO phasor (``nco``)
@@ -186,7 +186,7 @@ Threshold bank (``threshold_bank``)
 For the current tap (t = 0, sample J - 8 - D) and the previous tap (t = 1,
 sample J - 9 - D), and for k = 0 to K-1,
 
-  B(t, k) = |E(t) - T(k)|, unsigned 16-bit,
+  B(t, k) = \|E(t) - T(k)\|, unsigned 16-bit,
 
 where T(k) are the thresholds of the set that is active for the current
 sample. Both taps take the thresholds of the current sample's set, so no
@@ -336,7 +336,7 @@ starts one update of the branch, target set and step size named there:
    * E(e), P(e) = cordic(x(e)); phasor N(e) of phase phi0 + e * NCO_STEP
    * for t = 0 and 1: Q(t) = cmul(P(e - t), N(e)) >>> 14 and
      H(t) = cmul(r(e), conj(Q(t))) >>> 14
-   * for each k: A(t, k) += H(t) * |E(e - t) - T(k)|
+   * for each k: A(t, k) += H(t) * \|E(e - t) - T(k)\|
    * H_lin = cmul(r(e), conj(N(e))) >>> 14 and A_lin += cmul(H_lin, conj(x(e)))
 
    The accumulators start at 0 and hold 48 bits. Q(t) needs 16 bits, H(t)
@@ -614,6 +614,156 @@ The rules behind the table:
   side is in reset or the branch is not released.
 * No port accepts a transfer while the logic behind it is in reset.
 
+Size
+====
+
+The plan estimated a branch at about 18,000 cells and the top at about
+11,000, or about 83,000 placed cells for the block. The estimate counted the
+multipliers of the datapath but not their pipeline registers. A single-cycle
+16 x 16 product does not fit the core period at the slow corner, so every
+multiplier is built from registered 16 x 8 rows, and the canceller keeps a
+queue of eight estimates with their capture tags (run record "First
+full-size synthesis: K and the outline"). At K = 3, the lowest accepted value,
+the branch synthesizes to about 33,100 cells (33,131 in the run record
+"Third pass: the top's ECO, the mem_ack budget, antennas at the branch
+edge", called the third pass below). This is the corrected size of the
+branch, not a target to be worked down, and the outline below is drawn from
+it.
+
+The table splits the branch by unit. It comes from a hierarchical synthesis
+of the same RTL at K = 3 with the flow's synthesis script, in which
+``read_slang --keep-hierarchy`` keeps the units, ``synth -top pimc_branch``
+runs without ``-flatten``, and ``stat -liberty`` on the kit's slow library
+(``sg13g2_stdcell_slow_1p08V_125C.lib``) reports each unit with its
+submodules. Cells are counted without synthesis buffers. The multiplier
+column counts the products of the datapath arithmetic, and in parentheses the
+multiply operators of the RTL that build them, one for each registered
+16 x 8 row. Both CORDICs use shifts and adds only. Register arrays are the
+arrays of registers declared in the unit and its submodules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Multipliers
+     - Register arrays
+   * - ``lane_receiver``
+     - 689
+     - 116
+     - 0
+     - 0
+   * - ``elastic_buffer``
+     - 1,900
+     - 635
+     - 0
+     - 2
+   * - ``tx_delay_line``
+     - 964
+     - 268
+     - 0
+     - 0
+   * - ``coef_store``
+     - 1,075
+     - 663
+     - 0
+     - 2
+   * - ``cordic``
+     - 3,689
+     - 276
+     - 0
+     - 4
+   * - ``threshold_bank``
+     - 1,042
+     - 85
+     - 0
+     - 0
+   * - ``fir_bank``
+     - 15,456
+     - 1,088
+     - 6 (14)
+     - 10
+   * - ``nco``
+     - 6,690
+     - 605
+     - 1 (3)
+     - 6
+   * - ``canceller``
+     - 3,187
+     - 1,066
+     - 0
+     - 6
+   * - ``capture_buffer``
+     - 440
+     - 158
+     - 0
+     - 0
+   * - ``branch_memory_port``
+     - 523
+     - 88
+     - 0
+     - 0
+   * - four ``reset_sync``
+     - 28
+     - 8
+     - 0
+     - 0
+   * - ``pimc_branch`` own logic
+     - 143
+     - 47
+     - 0
+     - 0
+   * - Total, hierarchical synthesis
+     - 35,826
+     - 5,103
+     - 7 (17)
+     - 30
+   * - Flat synthesis, third pass
+     - 33,056
+     - 5,038
+     - 7 (17)
+     - 30
+
+The FIR bank has K weight multipliers of two rows each, a product pair of two
+rows for the linear term and two of three rows for the rotations. The NCO has
+one product pair of three rows for Z. The largest register arrays are the
+elastic buffer's 16 words, the canceller's queue (six arrays of eight
+entries) and the coefficient store's two banks of 3K + 1 words.
+
+The hierarchical run keeps each unit's constant inputs and its own copies of
+the sample timing registers, which the flat synthesis removes or merges
+across the unit boundaries (the threshold bank's stage and bank registers
+repeat the FIR bank's, for example). Its total is therefore 2,770 cells (8%)
+and 65 flip-flops above the flat synthesis. The FIR bank and the NCO hold 62%
+of the cells.
+
+For the whole block, the top's own logic synthesizes to 13,060 cells against
+the estimated 11,000. The sign-off of the top in the third pass counts
+145,105 cells over both levels, buffers and ties aside, against the
+estimated 83,000. The placed figures count every cell but fill, so they
+include the buffers and hold cells that the flow adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized
+     - Buffers and ties aside
+     - Placed
+   * - ``pimc_branch``, each of four
+     - 33,131
+     - 33,054
+     - 40,629
+   * - ``pimc_top``, own cells
+     - 13,060
+     - 12,889
+     - 17,664
+   * - Block
+     - 145,584
+     - 145,105
+     - 180,180
+
 Floorplan
 =========
 
@@ -623,7 +773,8 @@ die, each in orientation R0. The top's own logic is a column on the east
 side, below the 450 x 450 um keep-out of the RF synthesizer PLL at the
 north-east corner. A 30 um margin along the west edge holds the TX reference
 port buffers, and 20 um margins along the north and south edges hold the
-top's other port buffers and routes. Channels between strips are 30 um.
+top's other port buffers and routes. Channels between strips are at most
+30 um.
 
 Inside a strip the three SRAMs sit in a row along the north edge in R0, with
 their pins facing south into the logic: from west to east the TX delay line,
@@ -633,9 +784,97 @@ lane receiver, the elastic buffer, the canceller and the memory port. Every
 branch pin except the TX reference is on the east edge, facing the top
 column.
 
-The strip outline is drawn from the cell area of the first full-size
-synthesis with scan flip-flops at the chosen K, at 52% utilization. The
-derivation is in the floorplan section of the run records.
+Outline
+-------
+
+The outline was derived once, from the synthesis of the layout that was
+signed off (K = 3, third pass). The floorplan settings of both levels now
+carry it as fixed dimensions, so that a later synthesis or an ECO never moves
+it.
+
+The branch core holds the synthesized cells and the three SRAMs at 52%
+utilization. Scan replacement comes after the floorplan, so each flip-flop
+counts at the area of its scan twin (``sg13g2_sdfrbpq_1`` for
+``sg13g2_dfrbpq_1``). The synthesis summary of the third pass gives 33,056
+cells without buffers, 508,713 um2 of cell area and 5,038 flip-flops, and
+scan adds 73,128 um2. The floorplan also counts the 75 synthesis buffers and
+takes each cell's size from the LEF, which makes 582,413 um2 in its log.
+
+The strip takes its shape from the top. Four strips of die height h, three
+30 um channels and the 20 um north and south margins make the top's height,
+and 3:2 makes its width. A strip is that width less the 30 um west margin
+and a 600 um east column, which is 1.5 (130 + 4 h) - 630 = 6 h - 435 um.
+With core margins of 4.80 um in x and 3.78 um in y, the core is
+(6 h - 444.60) by (h - 7.56) um, and we solve for the h that gives the core
+area. The core height is then rounded up to whole rows of 3.78 um and the
+core width to whole sites of 0.48 um.
+
+The top stacks the strips from the south on the row grid. The lowest strip
+sits at the first row above the 20 um margin, and each next strip at the last
+row within 30 um above the one below it. A strip is exactly 143 rows high and
+30 um is 7.94 rows, so every channel is 7 rows, 26.46 um. The die height is
+the top strip's north edge plus 20 um, rounded up to a row, and the width is
+1.5 times the height, rounded up to a site. The east column takes what the
+strips leave. At 595.68 um it is 4.32 um under the 600 um of the solve,
+mostly because the row grid made the top 3.89 um lower than the solve
+assumed. The 450 x 450 um keep-out lies inside the column at the north-east
+corner and leaves a corridor of 145.68 um west of it for the lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Arithmetic
+     - Result
+   * - Cell area with scan
+     - 508,713 + 73,128 + 572 (buffers, LEF sizes)
+     - 582,413 um2
+   * - SRAMs
+     - two 256x32 and one 256x64
+     - 192,158 um2
+   * - Core area at 52%
+     - (582,413 + 192,158) / 0.52
+     - 1,489,560 um2
+   * - Strip die height
+     - (6 h - 444.60) (h - 7.56) = 1,489,560
+     - h = 540.20 um
+   * - Core height
+     - 532.64 um, up to 141 rows of 3.78 um
+     - 532.98 um
+   * - Core width
+     - 1,489,560 / 532.98 = 2794.78 um, up to 5,823 sites of 0.48 um
+     - 2795.04 um
+   * - Branch die
+     - core plus 2 x 4.80 um and 2 x 3.78 um
+     - 2804.64 x 540.54 um
+   * - Start utilization
+     - 774,571 / (2795.04 x 532.98)
+     - 52.0%
+   * - Strip positions, south to north
+     - 22.68 um, then y + 540.54 + 30 down to a row
+     - 22.68, 589.68, 1156.68, 1723.68 um
+   * - Channels
+     - 589.68 - 563.22
+     - 26.46 um
+   * - Top die height
+     - 1723.68 + 540.54 + 20 = 2284.22 um, up to 605 rows
+     - 2286.90 um
+   * - Top die width
+     - 1.5 x 2286.90 = 3430.35 um, up to a site
+     - 3430.56 um
+   * - East column
+     - 3430.56 - 30.24 - 2804.64
+     - 595.68 um
+   * - Keep-out
+     - north-east corner
+     - 450 x 450 um
+
+On the grid the west margin is 30.24 um and the north and south margins
+22.68 um. The branch floorplan prints its start utilization, and
+``scripts/check_floorplan.tcl`` reports it against 52% and fails when it is
+more than one point away. The third pass read 52.0% at the start and 58.5%
+routed. A change that moves the start utilization further than that needs a
+new derivation.
 
 Clock trees
 ===========

@@ -54,31 +54,18 @@ set sram_row_width [expr {$sram_row_width + $sram_gap * ([llength $srams] - 1)}]
 set sram_height [expr {[[[lindex $srams 0] getMaster] getHeight] / double($dbu)}]
 
 # Outline
-# The core area follows from the cell area at the target utilization, and
-# its shape from the top. Four strips of height h with three channels and the
-# north and south margins make the top's height, 3:2 makes its width, and a
-# strip is that width less the west margin and the east column:
-#   width = 1.5 (north + south + 3 channel + 4 h) - west - column
-# We solve (width - 2 core_margin_x) (h - 2 core_margin_y) = core area for h.
-set site_width 0.48
+# The outline is fixed, as derived in the plan's floorplan section, so that
+# neither a synthesis setting nor an ECO moves the branch or the top with
+# it. The cell area is only reported here against the 52% target.
 set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set offset [expr {$top_aspect * ($top_margin_north + $top_margin_south + 3 * $top_channel) \
-  - $top_margin_west - $top_column_width - 2 * $core_margin_x}]
-set slope [expr {4 * $top_aspect}]
-set a $slope
-set b [expr {$offset - 2 * $core_margin_y * $slope}]
-set c [expr {-2 * $core_margin_y * $offset - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-set core_height [expr {ceil(($die_height - 2 * $core_margin_y) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
 if {$core_width < $sram_row_width + 200.0} {
   error "a strip of [format %.0f $core_width] um leaves no room beside the SRAM row"
 }
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
-puts [format "Cell area with scan %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "Cell area with scan %.0f um2, macros %.0f um2, core %.2f x %.2f um, start utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

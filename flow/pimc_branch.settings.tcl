@@ -1,6 +1,11 @@
 # pimc_branch settings by stage
 
 # Floorplan
+# Fixed outline: cells with scan flip-flops and the SRAMs at 52% of the
+# core, in a strip that four times over, with the channels, margins and the
+# east column, makes a 3:2 top
+set die_width 2804.64
+set die_height 540.54
 set utilization 0.52
 set core_margin_x 4.80
 set core_margin_y 3.78
@@ -8,7 +13,7 @@ set sram_order {u_tx_sram u_coef_sram u_capture_sram}
 set sram_gap 9.60
 set sram_halo 7.56
 
-# Top outline that shapes the strip: 3:2, four strips north to south with
+# Top outline that the strip must fit: 3:2, four strips north to south with
 # their channels and margins, beside the west margin and the east column
 set top_aspect 1.5
 set top_margin_north 20.0

@@ -36,17 +36,19 @@ set branch_width [expr {[$branch_master getWidth] / double($dbu)}]
 set branch_height [expr {[$branch_master getHeight] / double($dbu)}]
 
 # Outline
-# The strips stack from the south margin up, each channel at most 30 um, on
-# the row grid. The die is 3:2, and the east column takes what the strips
-# leave of its width.
+# The die is fixed at 3:2, as derived in the plan's floorplan section. The
+# strips stack from the south margin up, each channel at most 30 um, on the
+# row grid, and the east column takes what the strips leave of its width.
 set branch_y {}
 set y [snap_up $margin_south $row_height]
 foreach inst $branches {
   set branch_y [linsert $branch_y 0 $y]
   set y [snap_down [expr {$y + $branch_height + $channel}] $row_height]
 }
-set die_height [snap_up [expr {[lindex $branch_y 0] + $branch_height + $margin_north}] $row_height]
-set die_width [snap_up [expr {$aspect * $die_height}] $site_width]
+if {[lindex $branch_y 0] + $branch_height + $margin_north > $die_height} {
+  error [format "the strips need %.2f um of a %.2f um die" \
+    [expr {[lindex $branch_y 0] + $branch_height + $margin_north}] $die_height]
+}
 set branch_x [snap_up $margin_west $site_width]
 set column_x [expr {$branch_x + $branch_width}]
 set column_width [expr {$die_width - $column_x}]

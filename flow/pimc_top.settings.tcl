@@ -1,6 +1,9 @@
 # pimc_top settings by stage
 
 # Floorplan
+# Fixed outline at 3:2, four branch strips high
+set die_width 3430.56
+set die_height 2286.90
 set aspect 1.5
 set margin_north 20.0
 set margin_south 20.0

@@ -45,8 +45,8 @@ modes = ["func"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# The top's own chains (20 to 23) are stitched after placement onto the RTL's
-# scan ports, whose outputs the RTL ties low.
+# The top's own chains (24 to 26 on core_clk, 27 on cfg_clk) are stitched
+# after placement onto the RTL's scan ports, whose outputs the RTL ties low.
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
