@@ -29,4 +29,38 @@ foreach {kind side} {setup max hold min} {
     > $out_dir/$kind.$mode.$corner.rpt
 }
 
+# Worst path of each launching and capturing clock pair
+# Each pair gets a path group of its own, made after the reports above so
+# that those keep the sign-off's grouping. A path with no clock at one end
+# stays in a default group and is listed with "none" for that clock.
+foreach launch [all_clocks] {
+  foreach capture [all_clocks] {
+    group_path -name "[get_name $launch]/[get_name $capture]" -from $launch -to $capture
+  }
+}
+
+proc clock_name {clock} {
+  expr {$clock in {"" NULL} ? "none" : [get_name $clock]}
+}
+
+set worst [dict create]
+foreach {kind side} {setup max hold min} {
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] {
+    set key [list $kind [clock_name [get_property $path startpoint_clock]] [clock_name [get_property $path endpoint_clock]]]
+    if {[dict exists $worst $key]} continue
+    set slack [format %.3f [get_property $path slack]]
+    set result [expr {$slack >= $floor ? "met" : "missed"}]
+    dict set worst $key [list $slack [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]] $result]
+  }
+}
+
+file mkdir $out_dir/rows
+set channel [open $out_dir/rows/worst_paths.$mode.$corner.txt w]
+puts $channel [list limits $floor]
+dict for {key path} $worst {
+  puts $channel [concat $key $path]
+}
+close $channel
+
 summary "flat slack, $mode mode, $corner corner"
