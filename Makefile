@@ -94,7 +94,7 @@ define openroad_stage
 	  openroad -no_init -exit -threads $(THREADS) $(FLOW_DIR)/$(1).tcl 2>&1 | tee $(@D)/logs/$(notdir $(basename $@)).log
 endef
 
-.PHONY: all branch branch-route top top-route signoff ci images routed-images synth-sweep $(foreach k,$(SWEEP_K),sweep-k$(k)) ci-flow check-floorplan check-floorplan-top early-branch early-top clean-branch clean-top
+.PHONY: all handoff branch branch-route top top-route signoff ci images routed-images synth-sweep $(foreach k,$(SWEEP_K),sweep-k$(k)) ci-flow check-floorplan check-floorplan-top early-branch early-top clean-branch clean-top
 
 all: branch top
 
@@ -152,11 +152,11 @@ $(BUILD_ROOT)/%/9_cts.odb: $(BUILD_ROOT)/%/8_detail_place.odb $(FLOW_DIR)/cts.tc
 	$(call openroad_stage,cts)
 
 # Global routing and antenna repair
-$(BUILD_ROOT)/%/10_global_route.odb: $(BUILD_ROOT)/%/9_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/edge_diodes.tcl $(FLOW_DIR)/stage_report.tcl $(STAGE_INPUTS)
+$(BUILD_ROOT)/%/10_global_route.odb: $(BUILD_ROOT)/%/9_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/antennas.tcl $(FLOW_DIR)/stage_report.tcl $(STAGE_INPUTS)
 	$(call openroad_stage,global_route)
 
 # Detailed routing and fill, with the routed DEF and netlist beside the database
-$(BUILD_ROOT)/%/11_detail_route.odb: $(BUILD_ROOT)/%/10_global_route.odb $(FLOW_DIR)/detail_route.tcl $(STAGE_INPUTS)
+$(BUILD_ROOT)/%/11_detail_route.odb: $(BUILD_ROOT)/%/10_global_route.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/antennas.tcl $(STAGE_INPUTS)
 	$(call openroad_stage,detail_route)
 
 branch-route: $(BRANCH)/11_detail_route.odb
@@ -164,7 +164,7 @@ branch-route: $(BRANCH)/11_detail_route.odb
 # ECO on the routed database: the last setup and hold misses, repaired on
 # parasitics extracted at each corner, inside an incremental route. It
 # writes the final database with its DEF and netlist.
-$(BUILD_ROOT)/%/final.odb: $$($$*_ECO_INPUT) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/edge_diodes.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/stage_report.tcl $(STAGE_INPUTS)
+$(BUILD_ROOT)/%/final.odb: $$($$*_ECO_INPUT) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/antennas.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/stage_report.tcl $(STAGE_INPUTS)
 	$(call openroad_stage,eco)
 
 # At the top, a functional pass comes first, and a pass on the shift
@@ -178,7 +178,7 @@ $(BUILD_ROOT)/%/final.odb: $$($$*_ECO_INPUT) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/edg
 # nets of its own, it had left the lane pins 0.2 ns short in shift mode.
 pimc_branch_ECO_INPUT = $(BRANCH)/11_detail_route.odb
 pimc_top_ECO_INPUT = $(TOP)/13_shift_hold.odb
-ECO_DEPENDENCIES = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/edge_diodes.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/stage_report.tcl $(STAGE_INPUTS)
+ECO_DEPENDENCIES = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/antennas.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/stage_report.tcl $(STAGE_INPUTS)
 $(BUILD_ROOT)/%/12_eco.odb: $(BUILD_ROOT)/%/11_detail_route.odb $(ECO_DEPENDENCIES)
 	$(call openroad_stage,eco)
 $(BUILD_ROOT)/%/13_shift_hold.odb: $(BUILD_ROOT)/%/12_eco.odb $(ECO_DEPENDENCIES) constraints/%.shift.sdc
@@ -285,7 +285,7 @@ clean-top:
 # Layout pictures of the placed levels for the documents, written by
 # scripts/layout_image.py from a DEF of each checkpoint
 images: doc/images/pimc_branch_placed.png doc/images/pimc_top_placed.png
-routed-images: doc/images/pimc_branch_routed.png doc/images/pimc_top_routed.png
+routed-images: doc/images/pimc_branch_routed.png doc/images/pimc_top_routed.png doc/images/pimc_units.png
 
 $(BUILD_ROOT)/%/placed.def: $(BUILD_ROOT)/%/8_detail_place.odb
 	echo "read_db $<; write_def $@" | openroad -no_init -exit -threads $(THREADS) 2>&1 | tail -2
@@ -306,7 +306,16 @@ doc/images/pimc_top_routed.png: $(TOP)/final.odb scripts/layout_image.py
 	klayout -zz -r scripts/layout_image.py -rd def=$(TOP)/final.def -rd png=$@ -rd width=900 \
 	  -rd lyp=$(PLATFORM)/sg13g2.lyp -rd lefs="$(KIT_LEFS) $(abspath $(BRANCH_VIEWS)/pimc_branch.lef)"
 
+# Cells of both final layouts coloured by unit, the branches drawn into the top
+doc/images/pimc_units.png: $(TOP)/final.odb $(BRANCH)/final.odb scripts/unit_image.py
+	klayout -zz -r scripts/unit_image.py -rd top_def=$(TOP)/final.def -rd branch_def=$(BRANCH)/final.def \
+	  -rd png=$@ -rd width=900
+
 # Both levels to GDS, the sign-off command on each, then the project's own
 # post-layout checks
 signoff: branch top
 	THREADS=$(THREADS) RECORD=$(RECORD) scripts/signoff_steps.sh
+
+# Hand-off views of both levels, with their manifest, into build/handoff
+handoff: branch top
+	THREADS=$(THREADS) BUILD_ROOT=$(BUILD_ROOT) scripts/handoff.sh

@@ -7,14 +7,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $report_dir/detail_route_drc.rpt -verbose 1
 
 # Antennas
-# The routed wires can leave a few nets over the ratio that global routing
-# met, so those get diodes and are routed again.
-set round 0
-while {[check_antennas -report_file $report_dir/detail_route_antennas.rpt] && $round < $antenna_route_rounds} {
-  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-  detailed_route -output_drc $report_dir/detail_route_drc.rpt -verbose 1
-  incr round
-}
+source $::env(FLOW_DIR)/antennas.tcl
+route_antenna_rounds $antenna_diode $antenna_iterations $antenna_ratio_margin $antenna_route_rounds \
+  $report_dir/detail_route_drc.rpt
+check_antennas -report_file $report_dir/detail_route_antennas.rpt
 
 # Router markers
 set markers 0

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/$::env(DESIGN).settings.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
-source $::env(FLOW_DIR)/edge_diodes.tcl
+source $::env(FLOW_DIR)/antennas.tcl
 set ::clock_tree_built 1
 read_libraries
 read_db $::env(IN_DB)
@@ -225,12 +225,9 @@ if {$repair_setup || $repair_hold || $electrical ne ""} {
   detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 
   # Antennas on the new wires, as after the first detailed route
-  set round 0
-  while {[check_antennas -report_file $report_dir/eco_antennas.rpt] && $round < $antenna_route_rounds} {
-    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-    detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-    incr round
-  }
+  route_antenna_rounds $antenna_diode $antenna_iterations $antenna_ratio_margin $antenna_route_rounds \
+    $report_dir/eco_drc.rpt
+  check_antennas -report_file $report_dir/eco_antennas.rpt
   filler_placement $fill_cells
   global_connect
   check_placement -verbose

@@ -13,7 +13,7 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # Antenna diodes at a partition's edge
-source $::env(FLOW_DIR)/edge_diodes.tcl
+source $::env(FLOW_DIR)/antennas.tcl
 add_edge_diodes $antenna_diode $edge_diode_inputs $edge_diode_blocks
 
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/global_route_congestion.rpt -verbose
@@ -40,7 +40,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_repair.rpt
 
 # Antennas
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+with_antenna_margin $antenna_ratio_margin {
+  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+}
 check_placement -verbose
 
 estimate_parasitics -global_routing
