@@ -49,6 +49,11 @@ step scan-shift scripts/scan_shift/run.sh \
 step reset-x scripts/reset_x/run.sh \
   build/signoff/pimc_branch/layout/final.v build/signoff/pimc_top/layout/final.v
 
+# Lane-pin-to-output latency over link restarts, on the RTL and on the
+# final netlists
+step restarts env OUT_DIR=build/simchecks/restarts scripts/restarts/run.sh \
+  build/signoff/pimc_branch/layout/final.v build/signoff/pimc_top/layout/final.v
+
 # TopMetal2 spacing on the chip's GDS
 step top-tm2-spacing python3 scripts/tm2_spacing.py build/pimc_top/final.gds pimc_top
 
@@ -58,8 +63,13 @@ step top-tm2-spacing python3 scripts/tm2_spacing.py build/pimc_top/final.gds pim
 step top-antenna-strict env THREADS="$threads" scripts/antenna_strict/run.sh \
   build/pimc_top/final.gds pimc_top build/own/antenna_strict
 
+# A missed own check stands in signoff/pending as own:NAME with its figure
 for name in "${missed[@]}"; do
-  echo "missed: $name"
+  if grep -q "^own:$name " signoff/pending 2> /dev/null; then
+    echo "missed: $name (listed in signoff/pending)"
+  else
+    echo "missed: $name (not listed in signoff/pending)"
+  fi
 done
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

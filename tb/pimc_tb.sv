@@ -1039,6 +1039,7 @@ module pimc_tb;
   bit     branch_expect_first [4];
   bit     branch_last_slot_valid [4];
   real    pin_latency_of [4][$];
+  longint release_latency_of [4][$];
   longint last_output_cycle [4];
   bit     output_hold_known [4];
   word_t  output_hold_word [4];
@@ -1420,8 +1421,10 @@ module pimc_tb;
         if (c - branch_release_edge[k] > release_latency_max)
           release_latency_max = c - branch_release_edge[k];
         release_latency_count++;
-        if (record_pin_latency)
+        if (record_pin_latency) begin
           pin_latency_of[k].push_back((edge_time(c) - frame_pin[k][slot]) / period);
+          release_latency_of[k].push_back(c - branch_release_edge[k]);
+        end
       end
     end else begin
       output_valid_record[k][modulo(absolute, OUTPUT_RING)] = 0;
@@ -3318,12 +3321,117 @@ module pimc_tb;
     $display("FIGURE sample_interval_cycles %0d", shortest_interval);
   endtask
 
-  // Link restarts with drawn skews and phases, and a late lane
+  // Restart sets
+  // Every lane clock of set s has its phase in slice s of the lane period, and
+  // the widest lane skew steps from 0 to 6 words over the sets. The starts of
+  // a set differ only by a drift of less than a quarter of a slice.
+  int     set_base;
+  int     set_whole [4];
+  real    set_slice_position [4];
+  real    start_phase [4];
+
+  function automatic real real_modulo(real value, real divisor);
+    return value - divisor * $floor(value / divisor);
+  endfunction
+
+  task automatic draw_restart_set(input int s);
+    int widest;
+    widest = (6 * s + (restart_sets - 1) / 2) / (restart_sets - 1);
+    set_base = random_range(5, 36);
+    for (int k = 0; k < 4; k++) begin
+      set_whole[k] = random_range(0, widest);
+      set_slice_position[k] = random_real(0.0, 0.75);
+    end
+    set_whole[s % 4] = 0;
+    set_whole[(s + 2) % 4] = widest;
+  endtask
+
+  // Lane phases of one start, as fractions of the lane period after an LMFC
+  // boundary. A lane six words out copies the latest lane's phase, so that
+  // the skew never exceeds six words.
+  task automatic draw_start_phases(input int s);
+    int latest;
+    latest = -1;
+    for (int k = 0; k < 4; k++) begin
+      start_phase[k] = (real'(s) + set_slice_position[k] + random_real(0.0, 0.25)) / real'(restart_sets);
+      if (set_whole[k] == 0 && (latest < 0 || start_phase[k] > start_phase[latest]))
+        latest = k;
+    end
+    for (int k = 0; k < 4; k++)
+      if (set_whole[k] == 6)
+        start_phase[k] = start_phase[latest];
+  endtask
+
+  // Multiframe starts of every lane moved to their drawn arrivals before an
+  // LMFC boundary, while the transmitters send /K/. A shift may be up to 2 ns
+  // early, so that a drift between starts never moves a lane by a multiframe.
+  task automatic place_lanes();
+    real    multiframe_time;
+    real    arrival;
+    real    current_pin;
+    real    shift;
+    longint words;
+    multiframe_time = real'(MULTIFRAME_CYCLES) * period;
+    for (int k = 0; k < 4; k++) begin
+      arrival = real'(set_base + set_whole[k]) - start_phase[k];
+      current_pin = lane_origin[k] + lane_drift_request[k]
+                    + real'(lane_base[k] + ((lane_offset[k] > 0) ? 1 : 0)) * lane_period;
+      shift = edge_time(grid_s) - arrival * lane_period - current_pin;
+      shift = shift - multiframe_time * $floor((shift + 2.0) / multiframe_time);
+      words = longint'($floor((shift + 2.0) / lane_period));
+      lane_base[k] += words;
+      lane_drift_request[k] = lane_drift_request[k] + shift - real'(words) * lane_period;
+    end
+  endtask
+
+  // One line per start, from the lane model and the releases just seen:
+  // skew and phase of each lane at the pins, and its two latencies
+  task automatic report_start(input int start, input int s, output real latency [4]);
+    real    pin [4];
+    real    arrival [4];
+    real    earliest;
+    real    difference [4];
+    string  skews;
+    string  phases;
+    string  latencies;
+    string  release_latencies;
+    longint release_latency;
+    for (int k = 0; k < 4; k++) begin
+      pin[k] = lane_edge_time(k, lane_base[k] + ((lane_offset[k] > 0) ? 1 : 0));
+      arrival[k] = real_modulo(edge_time(grid_s) - pin[k], real'(MULTIFRAME_CYCLES) * period) / lane_period;
+      difference[k] = real_modulo(arrival[k] - arrival[0] + 16.0, 32.0) - 16.0;
+    end
+    earliest = difference[0];
+    for (int k = 1; k < 4; k++)
+      if (difference[k] < earliest)
+        earliest = difference[k];
+    skews = "";
+    phases = "";
+    latencies = "";
+    release_latencies = "";
+    for (int k = 0; k < 4; k++) begin
+      latency[k] = pin_latency_of[k][pin_latency_of[k].size() - 1];
+      release_latency = release_latency_of[k][release_latency_of[k].size() - 1];
+      if (difference[k] - earliest > 6.0001)
+        fail($sformatf("bench: lane %0d drawn %0.4f words out, above six", k, difference[k] - earliest));
+      skews = {skews, (k > 0) ? "," : "", $sformatf("%0.3f", difference[k] - earliest)};
+      phases = {phases, (k > 0) ? "," : "", $sformatf("%0.3f", real_modulo(pin[k] - edge_time(grid_s), lane_period))};
+      latencies = {latencies, (k > 0) ? "," : "", $sformatf("%0.3f", latency[k])};
+      release_latencies = {release_latencies, (k > 0) ? "," : "", $sformatf("%0d", release_latency)};
+    end
+    $display("RESTART index=%0d seed=%0d set=%0d rbd=%0d skew_words=%s phase_ns=%s pin_to_output_cycles=%s release_to_output_cycles=%s",
+             start, seed, s, rbd_chosen, skews, phases, latencies, release_latencies);
+  endtask
+
+  // Link restarts over the restart sets, then a late and an early lane
   task automatic test_restarts();
     bit     scramble;
+    int     s;
+    int     released_before [4];
+    real    latency [4];
+    real    set_low [4];
+    real    set_high [4];
     real    spread;
-    real    low;
-    real    high;
     int     late_lane;
     int     early_lane;
     int     n;
@@ -3337,52 +3445,71 @@ module pimc_tb;
     logic [16:0] sync_lost_bits;
     scramble = random_range(0, 1);
     lane_scramble = scramble;
+
+    // The first set is placed while the transmitters are held in /K/
+    for (int k = 0; k < 4; k++)
+      lane_hold[k] = 1;
     common_start(1);
     record_pin_latency = 1;
-    bring_up(4'b0101, 2, scramble);
-    wait_cycles(random_range(300, 900));
-    for (int restart = 0; restart < restart_count; restart++) begin
-      set_link(0, rbd_chosen, scramble, 0);
-      wait_cycles(30);
+    draw_restart_set(0);
+    draw_start_phases(0);
+    place_lanes();
+    wait_cycles(12);
+    for (int k = 0; k < 4; k++)
+      lane_hold[k] = 0;
+
+    spread = 0.0;
+    for (int start = 0; start < restart_sets * starts_per_set; start++) begin
+      s = start / starts_per_set;
       for (int k = 0; k < 4; k++)
-        lane_restart_request[k] = 1;
-      wait_cycles(12);
+        released_before[k] = pin_latency_of[k].size();
+      if (start == 0) begin
+        bring_up(4'b0101, 2, scramble);
+      end else begin
+        set_link(0, rbd_chosen, scramble, 0);
+        wait_cycles(30);
+        for (int k = 0; k < 4; k++)
+          lane_restart_request[k] = 1;
+        wait_cycles(12);
+        if (start % starts_per_set == 0)
+          draw_restart_set(s);
+        draw_start_phases(s);
+        place_lanes();
+        wait_lanes_aligned(4'b1111, 4000);
+        sync_lost_bits = 17'h0F000;
+        check_errors("after the transmitters restarted");
+        clear_errors(sync_lost_bits);
+        check_errors("after clearing sync_lost");
+        measure_arrival(arrival, 4'b1111);
+        if (start % starts_per_set == 0)
+          rbd_chosen = choose_rbd(arrival, 4'b1111);
+        check_rbd_rule(arrival, 4'b1111, rbd_chosen);
+        set_link(1, rbd_chosen, scramble, 0);
+        wait_released(4'b1111, 800);
+      end
       for (int k = 0; k < 4; k++)
-        lane_drift_request[k] = random_real(-0.5, 0.5);
-      wait_lanes_aligned(4'b1111, 4000);
-      sync_lost_bits = 17'h0F000;
-      check_errors("after the transmitters restarted");
-      clear_errors(sync_lost_bits);
-      check_errors("after clearing sync_lost");
-      measure_arrival(arrival, 4'b1111);
-      check_rbd_rule(arrival, 4'b1111, rbd_chosen);
-      set_link(1, rbd_chosen, scramble, 0);
-      wait_released(4'b1111, 800);
+        if (pin_latency_of[k].size() != released_before[k] + 1)
+          fail($sformatf("branch %0d was released %0d times in start %0d", k,
+                         pin_latency_of[k].size() - released_before[k], start));
+      report_start(start, s, latency);
+
+      // Spread of the lane-pin-to-output latency within the set
+      for (int k = 0; k < 4; k++) begin
+        if (start % starts_per_set == 0 || latency[k] < set_low[k])
+          set_low[k] = latency[k];
+        if (start % starts_per_set == 0 || latency[k] > set_high[k])
+          set_high[k] = latency[k];
+        if (set_high[k] - set_low[k] > spread)
+          spread = set_high[k] - set_low[k];
+      end
       wait_cycles(random_range(200, 600));
       check_errors("after the restart");
     end
-
-    // Spread of the lane-pin-to-output latency over the releases
-    spread = 0.0;
-    for (int k = 0; k < 4; k++) begin
-      low = 1.0e9;
-      high = -1.0e9;
-      foreach (pin_latency_of[k][m]) begin
-        if (pin_latency_of[k][m] < low)
-          low = pin_latency_of[k][m];
-        if (pin_latency_of[k][m] > high)
-          high = pin_latency_of[k][m];
-      end
-      $display("branch %0d: %0d releases, lane-pin-to-output latency %0.3f to %0.3f core cycles", k,
-               pin_latency_of[k].size(), low, high);
-      if (pin_latency_of[k].size() < restart_count + 1)
-        fail($sformatf("branch %0d was released %0d times over %0d restarts", k, pin_latency_of[k].size(), restart_count));
-      if (high - low > spread)
-        spread = high - low;
-    end
+    $display("RESTART_SPREAD seed=%0d starts=%0d sets=%0d spread_cycles=%0.3f bound_cycles=1.000", seed,
+             restart_sets * starts_per_set, restart_sets, spread);
     $display("FIGURE latency_spread_cycles %0.3f", spread);
     if (spread > 1.0)
-      fail($sformatf("lane-pin-to-output latency spread %0.3f core cycles over the restarts (design, Release and deterministic latency)", spread));
+      fail($sformatf("lane-pin-to-output latency spread %0.3f core cycles over the restarts of a set (design, Release and deterministic latency)", spread));
 
     // A lane whose multiframe start lands within one cycle before the release
     late_lane = random_range(0, 3);
@@ -4624,7 +4751,8 @@ module pimc_tb;
   // ==========================================================================
 
   longint workload_cycles = 40000;
-  int     restart_count = 4;
+  int     restart_sets = 9;
+  int     starts_per_set = 2;
   int     lms_updates = 2;
   int     lms_sweep_count = 2;
   int     lms_reset_margin [2] = '{16, 22};
@@ -4663,7 +4791,7 @@ module pimc_tb;
       read_scenario();
     case (test_name)
       "workload":    watchdog_cycles = workload_cycles + 12000;
-      "restarts":    watchdog_cycles = 30000;
+      "restarts":    watchdog_cycles = 60000;
       "resets":      watchdog_cycles = 40000;
       "reset_sweep": watchdog_cycles = 240000;
       "collisions":  watchdog_cycles = 100000;
