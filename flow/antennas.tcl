@@ -74,43 +74,19 @@ proc add_edge_diodes {diode_cell inputs block_masters} {
   return $added
 }
 
-# Cumulative antenna limits
-# repair_antennas takes its -ratio_margin off the partial ratio limits only,
-# and the kit gives the metal layers cumulative limits alone. On its own the
-# margin never reached a metal layer. Here it also comes off the cumulative
-# limits while the body runs, and the kit's values go back before anything
-# writes the database.
-proc with_antenna_margin {margin body} {
-  set limits {}
-  foreach layer [[[ord::get_db] getTech] getLayers] {
-    if {[$layer hasDefaultAntennaRule]} {
-      set rule [$layer getDefaultAntennaRule]
-      lappend limits $rule [$rule getCAR]
-      $rule setCAR [expr {[$rule getCAR] * (1.0 - $margin / 100.0)}]
-    }
-  }
-  catch {uplevel 1 $body} result options
-  foreach {rule limit} $limits {
-    $rule setCAR $limit
-  }
-  return -options $options $result
-}
-
 # Antenna rounds after detailed routing
 # Each round repairs the nets within the ratio margin, as global routing
-# does, and routes the new diodes. The strict reading of the kit's deck also
-# counts the Metal1 of the gate's own pin, which check_antennas leaves out,
-# so a net just under the limit by the router's reading can fail there (a
-# hold buffer's input on a long column net read 198.3 in check_antennas and
-# 202.1 in the deck).
+# does, and routes the new diodes, until a round adds none. The margin acts
+# on the kit's partial limits only, which leaves the metal layers, with
+# cumulative limits alone, at the bare limit of 200. Taking it off those
+# too added diodes that took nets over the fanout limit of 8, and the ECO's
+# repair of that did not converge.
 proc route_antenna_rounds {diode_cell iterations margin rounds drc_report} {
   set master [[ord::get_db] findMaster $diode_cell]
   set block [ord::get_db_block]
   for {set round 0} {$round < $rounds} {incr round} {
     set before [llength [lmap inst [$block getInsts] {expr {[$inst getMaster] eq $master ? 1 : [continue]}}]]
-    with_antenna_margin $margin {
-      repair_antennas $diode_cell -iterations $iterations -ratio_margin $margin
-    }
+    repair_antennas $diode_cell -iterations $iterations -ratio_margin $margin
     set after [llength [lmap inst [$block getInsts] {expr {[$inst getMaster] eq $master ? 1 : [continue]}}]]
     puts "antenna round [expr {$round + 1}]: [expr {$after - $before}] diodes"
     if {$after == $before} break

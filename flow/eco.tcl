@@ -147,40 +147,26 @@ proc repair_gating_checks {margin slew_limit buffer_cell} {
 
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
-# Rounds on fresh extractions
+set setup_slack [expr {[sta::worst_slack_scene $slow max] * 1e9}]
+set hold_slack [expr {min([sta::worst_slack_scene $fast min], [sta::worst_slack_scene $slow min]) * 1e9}]
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set electrical [string trim [sta::redirect_string_end]]
+puts [format "eco: setup %.3f ns, hold %.3f ns before repair" $setup_slack $hold_slack]
+if {$electrical ne ""} {
+  puts "eco: electrical limits broken before repair\n$electrical"
+}
 # A pass repairs what is under its margins, not only what fails: each pass
 # reroutes nets, and the extraction after the top's last one read setup at
-# +0.009 ns where the repair of a miss would have aimed at the margin. The
-# nets that a repair touches are timed on an estimate until they are routed
-# and extracted again, so a pass whose extraction still finds a miss repairs
-# again, up to its number of rounds. On the clean run of 2f83b31 the top's
-# last pass read -0.975 ns on that estimate after fanout repair, +0.321 ns
-# after setup repair, and -0.144 ns extracted, on one buffer that the repair
-# had put on a 0.19 pF net.
+# +0.009 ns where the repair of a miss would have aimed at the margin.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $eco_hold_margin}]
-set rounds [expr {[info exists eco_rounds] ? $eco_rounds : 3}]
-set spef_tag ${tag}_routed
-for {set round 1} {$round <= $rounds} {incr round} {
-  set setup_slack [expr {[sta::worst_slack_scene $slow max] * 1e9}]
-  set hold_slack [expr {min([sta::worst_slack_scene $fast min], [sta::worst_slack_scene $slow min]) * 1e9}]
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  set electrical [string trim [sta::redirect_string_end]]
-  puts [format "eco: round %d, setup %.3f ns, hold %.3f ns before repair" $round $setup_slack $hold_slack]
-  if {$electrical ne ""} {
-    puts "eco: electrical limits broken before repair\n$electrical"
-  }
-  set setup_floor [expr {$round == 1 ? $eco_setup_margin : 0.0}]
-  set hold_floor [expr {$round == 1 ? $hold_margin : 0.0}]
-  set repair_setup [expr {$mode eq "func" && $setup_slack < $setup_floor}]
-  set repair_hold [expr {$hold_slack < $hold_floor}]
-  if {$mode ne "func"} {
-    set electrical ""
-  }
-  if {!$repair_setup && !$repair_hold && $electrical eq ""} {
-    break
-  }
+set repair_setup [expr {$mode eq "func" && $setup_slack < $eco_setup_margin}]
+set repair_hold [expr {$hold_slack < $hold_margin}]
+if {$mode ne "func"} {
+  set electrical ""
+}
 
+if {$repair_setup || $repair_hold || $electrical ne ""} {
   # Repair inside an incremental route
   # Fill comes out so that cells can move and grow, and goes back after.
   set before [cell_places]
@@ -197,7 +183,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # split is read from the SPEF as far as its pins still match (STA-1651
   # names the others).
   estimate_parasitics -placement
-  read_corners $spef_tag
+  read_corners ${tag}_routed
   if {$mode eq "func"} {
     repair_design -slew_margin $eco_slew_margin
   }
@@ -248,7 +234,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   save_stage
   extract_corners $::env(OUT_DB) ${tag}_repaired
-  set spef_tag ${tag}_repaired
   report_stage_timing ${tag}_after
 }
 

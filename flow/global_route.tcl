@@ -40,9 +40,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_repair.rpt
 
 # Antennas
-with_antenna_margin $antenna_ratio_margin {
-  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-}
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 check_placement -verbose
 
 estimate_parasitics -global_routing

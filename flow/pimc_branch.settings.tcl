@@ -97,13 +97,7 @@ set extraction_rules $::env(PLATFORM)/IHP_rcx_patterns.rules
 set extraction_rc {slow {1.0 1.12} typical {1.0 1.0} fast {1.0 0.88}}
 
 # ECO on the routed level
-# A resized cell's nets are timed on the placement estimate until the next
-# extraction, which can read well under the routed wire. With a setup margin
-# of 0.05 ns one resize read +0.088 ns and came out at -0.127 ns once routed
-# and extracted (a 0.19 pF net of the memory port's request had read
-# 0.128 pF). With 0.3 ns, twelve resizes read +0.301 ns and came out at
-# +0.281 ns.
-set eco_setup_margin 0.3
+set eco_setup_margin 0.05
 set eco_hold_margin 0.03
 set eco_slew_margin 0
 # A clock gate's enable path with less setup slack than the margin gets a
