@@ -30,3 +30,9 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,comm
 2026-12-25-third-pass,2026-12-25,pimc_branch,signoff,0.201,0.000,0.046,0,0,679845,40629,80336db,clean clone of 3c2ca73 pulled to 80336db; make signoff RECORD=1 at 8 threads; whole sign-off PASS
 2026-12-25-third-pass,2026-12-25,pimc_top,signoff,0.083,0.000,0.043,0,0,261304,17661,80336db,clean clone; whole sign-off FAIL on electrical alone (hold8971 at 300.8 fF)
 2026-12-25-third-pass,2026-12-25,pimc_top,signoff,0.091,0.000,0.043,0,0,261348,17664,e40063c,same clone; last ECO pass with the load band; whole sign-off PASS; flat setup +0.022 ns
+2026-12-25-release-1.0,2026-12-25,pimc_branch,eco,-0.127,-0.747,0.032,-,-,-,-,8bbb02c,clean run; cumulative antenna margin; ECO at 0.05 ns read +0.088 on the estimate; stopped
+2026-12-25-release-1.0,2026-12-25,pimc_top,eco,-0.331,-6.480,0.036,-,-,-,-,8bbb02c,same run; first pass -1.232 on the estimate after fanout repair of diode-laden nets; stopped
+2026-12-25-release-1.0,2026-12-25,pimc_branch,eco,0.281,0.000,0.032,-,-,-,-,2f83b31,clean run; ECO setup margin 0.3 ns; kept only in this trial
+2026-12-25-release-1.0,2026-12-25,pimc_top,eco,-0.549,-,0.044,-,-,-,-,f7f7df6,same run; ECO rounds: +0.027 after round 1 then -0.549; round 3 stopped in the detailed router
+2026-12-25-release-1.0,2026-12-25,pimc_branch,signoff,0.201,0.000,0.046,0,0,679845,40629,082ff0f,release run in a clean clone; SIGNOFF PASS; layout as in the third pass
+2026-12-25-release-1.0,2026-12-25,pimc_top,signoff,0.104,0.000,0.045,0,0,261393,17663,082ff0f,release run; SIGNOFF PASS; antenna values in the branch LEF; strict antenna 24 markers

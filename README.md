@@ -9,68 +9,63 @@ hardened branch `pimc_branch` placed four times inside the hardened top
 `pimc_top`, with twelve SRAM macros in all. RTL is SystemVerilog; the flow is
 our own Yosys and OpenROAD Tcl, one script a stage, driven by make.
 
-![Routed branch: SRAMs along the north edge, logic below](doc/images/pimc_branch_routed.png)
-
-![Routed top: four branch strips, the east column, the PLL keep-out at the north-east corner](doc/images/pimc_top_routed.png)
+![Final layout, cells coloured by unit: four branch strips with their SRAMs along the north edge of each, the top's column to the east, the PLL keep-out at the north-east corner](doc/images/pimc_units.png)
 
 ## Status
 
-Both levels are signed off: `pimc_branch` and `pimc_top` each read SIGNOFF
-PASS, and nothing is pending. The layout comes from commit e40063c. The
-RTL is frozen at commit b7947c8: from there on an RTL change needs a reason
-from a report, a review or a failing test.
+Release 1.0 is commit 082ff0f. Both levels read SIGNOFF PASS, and
+`signoff run --release` passes at both levels. The release is not
+signed off as a whole, since two of the project's own checks fail: the
+kit's antenna deck read strictly on the chip's GDS (three gates, ratio up
+to 222.1 against 200) and flat timing across both levels (setup -0.017 ns
+on one endpoint). Both stand in `signoff/pending` with their figures
+(`own:top-antenna-strict`, `own:flat-timing`). Every other own check
+passes. The RTL is frozen
+at commit b7947c8: from there on an RTL change needs a reason from a
+report, a review or a failing test.
 
-The run: `make signoff RECORD=1` in a clean clone with an empty build
-folder, at 8 threads, from commit 3c2ca73 (with 80336db, which only empties
-`signoff/pending`, pulled in before its sign-off steps). It built both
-levels to GDS and views, and the branch read SIGNOFF PASS; the top failed on
-one item alone, a hold buffer driving 300.8 fF against 300. Commit e40063c
-changed the top's last ECO pass only. In the same clone at e40063c, the
-branch's ECO ran again and gave the same DEF, netlist, LEF and Liberty
-views byte for byte (its GDS differs only in its dates, and the signed one
-was kept); the top's stages up to its shift pass, whose inputs did not
-change in content, were marked done with `make -t`; the top's last ECO pass,
-GDS and views ran; then `signoff run` on the top with `--record`, and the
-own checks as `make signoff` runs them: all pass but the strict antenna
-reading of the chip's GDS. The record is
-`runs/2026-12-25-third-pass.rst`, the figures `runs/signoff.csv`. CI
-(`.ci/run` with an empty HOME) passed in a clean clone of e40063c: 7
-passed, 0 failed, in 11 min 31 s.
-
-Figures come from that run (sign-off runs with `--record`, own checks on
-the sign-off's netlists and SPEFs) unless another run is named. The layout
-figures are the sign-off command's own, on its fresh extraction.
+The figures come from the release run, in a clean clone of 082ff0f with an
+empty build folder at 8 threads: the steps of `make signoff RECORD=1`
+(`scripts/signoff_steps.sh`), with the branch's sign-off run alongside the
+top's build, then `signoff run --release` at both levels alongside the own
+checks, and `make handoff` (run record "Release 1.0: fixed outline,
+antenna values in the abstracts, hand-off views" under `runs/`, figures in
+`runs/signoff.csv`). The layout figures are the sign-off command's
+own, on its fresh extraction. CI (`.ci/run` with an empty HOME) passed in a
+clean clone of 082ff0f: 7 passed, 0 failed, in 12 min 38 s.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| Verdict, branch | SIGNOFF PASS | PASS, 29 checks passed | sign-off `pimc_branch` |
-| Verdict, top | SIGNOFF PASS | PASS, 30 checks passed (`levels` included) | sign-off `pimc_top` |
+| Verdict, branch | SIGNOFF PASS | PASS, 29 checks passed; `--release` PASS, 30 checks | sign-off `pimc_branch` |
+| Verdict, top | SIGNOFF PASS | PASS, 30 checks passed (`levels` included); `--release` PASS, 31 checks | sign-off `pimc_top` |
+| Die area, top (locked goal) | at most 7,845,400 um2, 3:2 | 3430.56 x 2286.90 um, 7,845,348 um2, 1.500 | sign-off `pimc_top` |
+| Die area, branch (locked goal) | at most 1,516,100 um2 | 2804.64 x 540.54 um, 1,516,020 um2 | sign-off `pimc_branch` |
 | Core clock, setup at slow with OCV, branch | 7.2338 ns, slack >= 0 | +0.201 ns | sign-off `pimc_branch` |
-| Core clock, setup at slow with OCV, top | 7.2338 ns, slack >= 0 | +0.091 ns | sign-off `pimc_top` |
-| Hold, every mode and corner, branch | slack >= 0 | +0.046 ns (fast) | sign-off `pimc_branch` |
-| Hold, every mode and corner, top | slack >= 0 | +0.043 ns (func, fast); shift +0.121 ns at fast | sign-off `pimc_top` |
+| Core clock, setup at slow with OCV, top | 7.2338 ns, slack >= 0 | +0.104 ns | sign-off `pimc_top` |
+| Hold, every mode and corner, branch | slack >= 0 | +0.046 ns (func and shift, fast) | sign-off `pimc_branch` |
+| Hold, every mode and corner, top | slack >= 0 | +0.045 ns (func, fast); shift +0.119 ns at fast | sign-off `pimc_top` |
 | Electrical limits, both levels | the kit's | no pin over | sign-off runs |
-| Flat timing across both levels | slack >= 0 | setup +0.022 ns at slow; hold +0.043 ns (func, fast), +0.047 ns (shift, fast) | `scripts/flat_timing` |
-| Core clock insertion and skew, flat | 5.1 ns, 0.8 ns | insertion 3.595 ns slow, 1.577 ns fast; skew 0.502 ns slow, 0.247 ns fast | `scripts/flat_timing` |
-| Lane clock insertion and skew, flat | 4.6 ns, 0.5 ns | insertion 1.28 to 1.87 ns slow; skew at most 0.112 ns | `scripts/flat_timing` |
+| Flat timing across both levels | slack >= 0 | MISS: setup -0.017 ns at slow on one endpoint (branch 0 `mem_ack` into the LMS updater's `residual[0]`; third pass +0.022 ns), +2.478 ns at fast; hold +0.045 ns (func), +0.047 ns (shift) at fast | `scripts/flat_timing` |
+| Core clock insertion and skew, flat | 5.1 ns, 0.8 ns | insertion 3.603 ns slow, 1.586 ns fast; skew 0.506 ns slow, 0.257 ns fast | `scripts/flat_timing` |
+| Lane clock insertion and skew, flat | 4.6 ns, 0.5 ns | insertion 1.28 to 1.88 ns slow; skew at most 0.112 ns | `scripts/flat_timing` |
 | Branch tree's share of the core insertion | 2.3 ns | 2.005 ns mean register arrival at slow, skew 0.282 ns | sign-off `pimc_branch` |
-| Gray pointer bits, spread and delay, both corners | 1.5 ns, 5.0 ns | spread at most 0.155 ns, delay at most 0.526 ns | `scripts/flat_timing` |
+| Gray pointer buses, spread and worst bit delay, each of 8 buses at slow and fast | 1.5 ns, 5.0 ns | worst spread 0.155 ns slow, 0.064 ns fast; worst bit delay 0.526 ns slow, 0.219 ns fast (every bus met, table in the run record) | `scripts/flat_timing` |
 | Static IR drop, branch | 1.5% | 0.051% (0.61 mV) | sign-off `pimc_branch` |
-| Static IR drop, top | 1.5% | 0.146% (1.75 mV) | sign-off `pimc_top` |
+| Static IR drop, top | 1.5% | 0.152% (1.82 mV) | sign-off `pimc_top` |
 | DRC, branch (main and extra rules) | no marker | 0 | sign-off `pimc_branch` |
 | DRC, top (main and extra rules) | no marker | 0, the branches taken as signed black boxes | sign-off `pimc_top` |
 | LVS | every pin on its net | branch passes; top passes | sign-off runs |
-| Antennas across the branch edge, kit's deck read strictly | no marker | FAIL: 18 markers on 4 gates, ratio up to 202.1 against 200 (second pass: 28 gates, up to 521) | `scripts/antenna_strict` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 4.000 um (91 shapes), rule does not apply | `scripts/tm2_spacing.py` |
-| Sample interval | at most 4 cycles | 4 | bench `workload` on RTL |
-| Release to corrected output | at most 6 cycles | 5 | bench `workload` on RTL |
-| Latency spread over link restarts | at most 1 cycle | 0.116 cycles | bench `restarts` on RTL |
+| Antennas, kit's deck read strictly on the chip's GDS | no marker | FAIL: 24 markers on 6 gate polygons at three gates, ratio up to 222.1 against 200 (third pass: 18 on 4, up to 202.1) | `scripts/antenna_strict` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 4.000 um, rule does not apply | `scripts/tm2_spacing.py` |
+| Sample interval | at most 4 cycles | 4 | bench `workload`, sign-off runs |
+| Release to corrected output | at most 6 cycles | 5 | bench `workload`, sign-off runs |
+| Latency spread over link restarts of the same delays | at most 1 cycle | 0.100 cycles over 18 starts in 9 sets (phases over a whole lane period, skews 0 to 6 words) | bench `restarts`, sign-off runs |
+| The same, per restart, RTL and final netlists | at most 1 cycle; release to output at most 6 | PASS at seed 2: spread 0.100 cycles on the RTL and on the netlists, the two tables the same; release to output 5 cycles at every start | `scripts/restarts` |
 | Partition utilization at the start | 52% | 52.0% of synthesized cells and macros; 58.5% routed | floorplan check |
-| Outline | 3:2 with a 450 um keep-out | 3430.56 x 2286.90 um (7.85 mm2, 1.500), keep-out clear | floorplan check |
-| Branch outline | strip | 2804.64 x 540.54 um (1.52 mm2) | sign-off `pimc_branch` |
+| Outline | 3:2 with a 450 um keep-out | keep-out clear, free in the top's abstract | floorplan check |
 | Channels between partitions | at most 30 um | 26.46 um, no cell in them | floorplan check |
-| Branch size | about 18,000 cells | 33,131 synthesized at K = 3; 40,629 placed | sign-off `pimc_branch` |
-| Whole block size | about 83,000 cells | 145,105 over both levels | sign-off `pimc_top` |
+| Branch size | about 18,000 cells (plan estimate) | 33,131 synthesized at K = 3, 40,629 placed; the estimate left out the multipliers' pipeline registers and the canceller's queue, and is corrected in the design specification (Size) | sign-off `pimc_branch` |
+| Whole block size | about 83,000 cells (plan estimate) | 145,105 synthesized over both levels (4 x 33,054 + 12,889, without buffers and ties), 180,179 placed | sign-off `pimc_top` |
 | Power, workload | reported | branch 50.8 mW, whole block 219.4 mW | sign-off runs |
 | Scan shift through all 28 chains, every reset synchronizer flop toggled | passes | PASS, 28 chains, 122 items, no miss | `scripts/scan_shift` |
 | Control outputs known after the minimum resets, four-state | passes | PASS, RTL and final netlists, 176 items, no miss | `scripts/reset_x` |
@@ -80,27 +75,54 @@ reference model; the RTL of every unit at K = 3, frozen; the bench, all ten
 runs passing on the RTL and on the synthesized and final netlists of both
 levels; coverage (top 98.4% of lines, 98.1% of branches; branch 99.6% and
 99.2%) and mutants (both levels at or over their bars); both levels signed
-off, routed to GDS with no DRC or LVS fault; the views of both levels from
-their routed layout, timed on their extracted wires; flat setup and hold,
-flat clock insertion and skew, and the Gray buses across both levels.
+off with `--release`, routed to GDS with no DRC or LVS fault, in a fixed
+outline within the locked die areas; the views of both levels from their
+routed layout, timed on their extracted wires, with antenna values in the
+abstracts, and the hand-off views with their manifest; flat hold, flat
+clock insertion and skew, the Gray buses and the restart latency across
+both levels; the corrected size estimate, derived in the design
+specification.
 
 What is open:
 
-- Antennas on the chip's GDS, with the kit's deck read strictly: 18
-  markers on 4 gates (ratio up to 202.1 against 200), at two places: hold
-  buffers (`sg13g2_dlygate4sd3_1`, whose input gate is small) that the top's
-  shift pass put on long nets in the column near (2879, 1626) um, and one
-  gate inside branch 3 near (1909, 269) um. The sign-off command's own
-  antenna check passes at both levels; this stricter reading is the
-  project's own check, and it fails.
-- The branch is about 1.8 times its planned size (33,131 synthesized cells
-  against 18,000), and the whole block 145,105 cells against 83,000.
-- Setup margins are thin at the top. At sign-off, +0.091 ns on the LMS
-  state into the AXI block's `tx_delay` registers and +0.094 ns on the LMS
-  updater's CORDIC rows. In flat timing, +0.022 ns from branch 0's reset
-  synchronizer through `mem_ack` into the LMS updater's `residual`
-  registers, and +0.033 ns from the AXI block's `owner` into branch 0's
-  memory port.
+- Antennas on the chip's GDS, with the kit's deck read strictly: 24
+  markers on three gates (six gate polygons), ratio up to 222.1 against
+  200. They are a buffer input inside the branch (reported at branch 3, at
+  200.1), an input near the east edge of branch 3 (222.1) and an
+  `sg13g2_a22oi_1` input on the LMS updater's `lms_mem_wdata[28]` in the
+  column (200.4). Each is a net that `check_antennas` reads just under 200.
+  The cause is known (the deck counts the gate pin's own Metal1, and the
+  flow's margin does not reach the cumulative limits of the metal layers),
+  and taking the margin off those limits cleared the reading on the routed
+  databases, but in a whole run its extra diodes took nets over the fanout
+  limit of 8 and the ECO did not converge (run record, Changes). The sign-off
+  command's own antenna check passes at both levels.
+- Flat timing across both levels misses setup by 0.017 ns on one endpoint
+  at slow: branch 0's reset synchronizer through its `mem_ack` output into
+  the LMS updater's `residual[0]` register, a same-cycle path split between
+  the two levels' budgets. The top's register is clocked 0.39 ns before
+  branch 0's, and `mem_ack` leaves the branch on an `sg13g2_buf_2` driving
+  0.253 pF of the top's wire. The top's own sign-off, which sees the branch
+  through its Liberty view, reads +0.104 ns at worst. It stands in
+  `signoff/pending` as `own:flat-timing`. The third pass read +0.022 ns
+  there; the antenna rounds after detailed routing changed the top's
+  routing since.
+
+## Release 1.0
+
+Release 1.0 is the block as it goes to chip integration, at commit
+082ff0f. `make handoff` writes its views into `build/handoff/`: for each
+level, the GDS, the abstract LEF with pins, obstructions, supply pins and
+antenna values, Liberty and SPEF at the slow, typical and fast corners
+(each Liberty made in a session of its own on its corner's extracted
+wires), the netlist and one with supply pins for LVS, and the SDC of each
+mode (`func`, `shift`), with a `MANIFEST` of every file, its content, the
+commit and its SHA-256. The views are generated and not committed. The
+integration notes give the pins, clocks, budgets,
+resets, scan, power, keep-out and antenna values that the chip needs. The
+release is signed off by the sign-off command at both levels, with its
+release bars, and stays open on the strict antenna reading and the flat
+setup miss above.
 
 ## Sign-off
 
@@ -109,8 +131,9 @@ What is open:
 `signoff/pimc_top.toml`, and then the project's own checks: the floorplan
 check on each final database, flat timing with clock insertion, skew and the
 Gray buses across both levels, the scan shift through every chain, the
-four-state reset simulation, TopMetal2 spacing, and the antenna check of
-the chip's GDS with the kit's deck read strictly. `make signoff RECORD=1`
+four-state reset simulation, the restart latency table on the RTL and the
+final netlists, TopMetal2 spacing, and the antenna check of the chip's GDS
+with the kit's deck read strictly. `make signoff RECORD=1`
 also renews `runs/signoff.csv`. Only the sign-off command's SIGNOFF PASS
 counts as signed off; the own checks cover what it does not judge (flat
 timing across the hierarchy, scan chains, TM2.bR, the antennas of nets that
@@ -119,9 +142,10 @@ levels run the kit's main and extra DRC rules. The top's DRC and LVS take
 each branch as a black box once the branch's own run has passed them on the
 same GDS, so the branch is signed off first.
 
-Verdicts of the run at commit e40063c described under Status:
-`pimc_branch` SIGNOFF PASS, 29 checks passed; `pimc_top` SIGNOFF PASS, 30
-checks passed. Nothing is listed as pending.
+Verdicts of the release run at commit 082ff0f: `pimc_branch` SIGNOFF
+PASS, 29 checks passed; `pimc_top` SIGNOFF PASS, 30 checks passed; both
+also pass with `--release`. `signoff/pending` lists one own check,
+`own:top-antenna-strict`, with its figure.
 
 ## Layout of the repository
 
@@ -154,7 +178,8 @@ project's sign-off. Only its verdict SIGNOFF PASS counts as signed off.
 | `make branch`, `make top` | each level from synthesis to GDS and its views |
 | `make branch-route`, `make top-route` | each level to its final database only |
 | `make signoff` | both levels, both sign-off runs and the own checks; `RECORD=1` renews `runs/signoff.csv` |
-| `make images`, `make routed-images` | the layout pictures in `doc/images/` |
+| `make handoff` | the hand-off views of both levels with their manifest, in `build/handoff/` |
+| `make images`, `make routed-images` | the layout pictures in `doc/images/`, the unit picture among them |
 | `make synth-sweep` | trial synthesis of the branch at K = 3 to 6 |
 | `python3 -m pytest model` | the reference model's own checks |
 | `python3 tests/cases/generate.py` | regenerate the test inputs |
