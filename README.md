@@ -32,7 +32,10 @@ checks, and `make handoff` (run record "Release 1.0: fixed outline,
 antenna values in the abstracts, hand-off views" under `runs/`, figures in
 `runs/signoff.csv`). The layout figures are the sign-off command's
 own, on its fresh extraction. CI (`.ci/run` with an empty HOME) passed in a
-clean clone of 082ff0f: 7 passed, 0 failed, in 12 min 38 s.
+clean clone of 082ff0f (7 passed, 0 failed, in 12 min 38 s) and in one of
+cce9bee, which adds the records, this README, the integration notes'
+figures, the pictures, `signoff/pending` and `scripts/path_classes.py`
+(7 passed, 0 failed, in 11 min 46 s).
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
