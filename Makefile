@@ -313,8 +313,10 @@ doc/images/pimc_units.png: $(TOP)/final.odb $(BRANCH)/final.odb scripts/unit_ima
 
 # Both levels to GDS, the sign-off command on each, then the project's own
 # post-layout checks
-signoff: branch top
-	THREADS=$(THREADS) RECORD=$(RECORD) scripts/signoff_steps.sh
+# The script builds both levels itself, so that the branch's sign-off runs
+# beside the top's build
+signoff:
+	THREADS=$(THREADS) RECORD=$(RECORD) MAKE="$(MAKE)" scripts/signoff_steps.sh
 
 # Hand-off views of both levels, with their manifest, into build/handoff
 handoff: branch top

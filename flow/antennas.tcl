@@ -93,3 +93,106 @@ proc route_antenna_rounds {diode_cell iterations margin rounds drc_report} {
     detailed_route -output_drc $drc_report -verbose 1
   }
 }
+
+# Margin on the cumulative limits
+# The kit's deck, read strictly on the chip's GDS, also counts the Metal1 of
+# the gate's own pin, which check_antennas leaves out, so a net that
+# check_antennas reads just under the metal layers' cumulative limit can
+# fail there (release 1.0: three gates at 200.1 to 222.1). Where a level
+# sets antenna_cumulative_margin, each ECO pass reads the routed nets against
+# limits lowered by that share and puts a diode beside each gate that fails
+# them, before the pass routes its changed nets again. A diode's pin is one
+# load in the kit's Liberty, and buffers that the ECO put on nets taken over
+# the fanout limit by diodes made its repair diverge, so a net at the limit
+# gets none and is named. repair_antennas is not used here: taking its
+# diodes out again left gaps in its numbering, and the next session's repair
+# then named a new diode after an existing one and crashed.
+proc add_margin_diodes {diode_cell cumulative_margin fanout_limit report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $diode_cell]
+  set diode_pin [lindex [lmap mterm [$master getMTerms] {
+    expr {[$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : [continue]}}] 0]
+  set limits {}
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer hasDefaultAntennaRule]} {
+      set rule [$layer getDefaultAntennaRule]
+      lappend limits $rule [$rule getCAR]
+      $rule setCAR [expr {[$rule getCAR] * (1.0 - $cumulative_margin / 100.0)}]
+    }
+  }
+  set failed [catch {check_antennas -report_file $report} message options]
+  foreach {rule limit} $limits {
+    $rule setCAR $limit
+  }
+  if {$failed} {
+    return -options $options $message
+  }
+  # Violating gates by net: a Pin block with a VIOLATED line
+  set gates {}
+  set net ""
+  set pin ""
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)\s+\(} $line -> pin]} {
+    } elseif {[string match "*VIOLATED*" $line]} {
+      if {$net eq "" || $pin eq ""} {
+        close $channel
+        error "antenna margin: a violation in $report outside a net's pin"
+      }
+      dict set gates $net $pin 1
+    }
+  }
+  close $channel
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^margin_diode_(\d+)$} [$inst getName] -> number]} {
+      set count [expr {max($count, $number + 1)}]
+    }
+  }
+  set added 0
+  dict for {net_name pins} $gates {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "antenna margin: no net $net_name"
+    }
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    foreach pin_name [dict keys $pins] {
+      if {$loads >= $fanout_limit} {
+        puts "antenna margin: $net_name has $loads loads, no diode beside $pin_name"
+        continue
+      }
+      set slash [string last "/" $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "antenna margin: no instance for $pin_name"
+      }
+      set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+      lassign [$iterm getAvgXY] found x y
+      if {[[$inst getMaster] isBlock]} {
+        # Just outside the partition's edge nearest the pin
+        set box [$inst getBBox]
+        set edges [list \
+          [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - 3 * $dbu}] $y] \
+          [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $dbu}] $y] \
+          [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - 5 * $dbu}]] \
+          [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $dbu}]]]
+        lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+      } else {
+        lassign [$inst getLocation] x y
+        set x [expr {$x + [[$inst getMaster] getWidth]}]
+      }
+      set diode [odb::dbInst_create $block $master margin_diode_$count]
+      [$diode findITerm $diode_pin] connect $net
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      incr count
+      incr added
+      incr loads
+    }
+  }
+  puts "antenna margin: $added diodes added"
+  return $added
+}

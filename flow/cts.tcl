@@ -58,6 +58,54 @@ proc split_clock_fanout {limit buffer_cell} {
 }
 split_clock_fanout $clock_fanout_limit $clock_split_buffer
 
+# Clock pins of the partitions
+# A partition's timing view is made at the clock edge that its own
+# constraints give the pin, and its arcs are tables of output load only, so
+# the edge that the tree delivers never reaches them. The tree had reached
+# branch 0's core_clk at a slew of 0.48 ns, over one sg13g2_buf_8 driving
+# three partition pins on 525 fF, and flat timing read that branch's
+# clock-to-output 0.11 ns later than the view did. Where a level lists
+# block_clock_pins, each of those pins gets a buffer of its own just outside
+# the partition's edge, whose edge the view is made for.
+proc buffer_block_clock_pins {pin_names buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach name $pin_names {
+      set iterm [$inst findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "no connected clock pin $name on [$inst getName]"
+      }
+      # Just outside the edge nearest the pin
+      lassign [$iterm getAvgXY] found x y
+      set box [$inst getBBox]
+      set gap [expr {3 * $dbu}]
+      set edges [list \
+        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap - 10 * $dbu}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap - 5 * $dbu}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+      lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+      set pin [sta::find_pin "[$inst getName]/$name"]
+      set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_pin_$count -net_name clock_pin_net_$count]
+      set buffer [$block findInst [get_full_name $buffer]]
+      if {$buffer eq "NULL"} {
+        error "no buffer after insert_buffer on [$inst getName]/$name"
+      }
+      [[$buffer findITerm X] getNet] setSigType CLOCK
+      incr count
+    }
+  }
+  puts "partition clock pins: $count buffers added"
+}
+if {[info exists block_clock_pins]} {
+  buffer_block_clock_pins $block_clock_pins $block_clock_buffer
+}
+
 # Trees of related clocks
 # The tree builder balances each clock alone. Where two clocks have aligned
 # edges at their pins and paths between them, the earlier tree gets buffers

@@ -166,12 +166,19 @@ if {$mode ne "func"} {
   set electrical ""
 }
 
-if {$repair_setup || $repair_hold || $electrical ne ""} {
+set margin_diodes [info exists antenna_cumulative_margin]
+if {$repair_setup || $repair_hold || $electrical ne "" || $margin_diodes} {
   # Repair inside an incremental route
   # Fill comes out so that cells can move and grow, and goes back after.
   set before [cell_places]
   remove_fillers
   global_route -start_incremental
+  # Diodes for the gates within the margin of the metal layers' cumulative
+  # limits, read on the routed nets before any repair
+  if {$margin_diodes} {
+    add_margin_diodes $antenna_diode $antenna_cumulative_margin $antenna_fanout_limit \
+      $report_dir/${tag}_margin_antennas.rpt
+  }
   if {$mode eq "func"} {
     buffer_overloaded_drivers sg13g2_buf_4 [expr {[info exists eco_load_band] ? $eco_load_band : {}}]
   }

@@ -85,6 +85,12 @@ set edge_diode_blocks {}
 set antenna_iterations 5
 set antenna_ratio_margin 30
 set antenna_route_rounds 3
+# Each ECO pass puts a diode beside every gate within this share (%) of the
+# metal layers' cumulative limits, on nets under the fanout limit: the kit's
+# deck, read strictly, also counts the gate pin's own Metal1 (up to 5.3 of
+# the ratio of 200), which check_antennas leaves out.
+set antenna_cumulative_margin 10
+set antenna_fanout_limit 8
 
 # Fill, without decap cells
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -103,3 +109,11 @@ set eco_slew_margin 0
 # A clock gate's enable path with less setup slack than the margin gets a
 # buffer behind each driver on it that slews over this
 set eco_gating_slew 0.5
+
+# Timing views
+# The top drives core_clk from a buffer at the branch's edge; the views are
+# made at that buffer's slew on the pin at each corner (ns): after the
+# tree, 0.062 to 0.068 ns at slow and 0.03 at fast, with a little for the
+# routed wire
+set view_clock_ports {core_clk}
+set view_clock_transition {slow 0.08 typical 0.06 fast 0.04}

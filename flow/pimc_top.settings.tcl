@@ -64,6 +64,10 @@ set clock_balance_buffer sg13g2_buf_4
 set clock_cluster_diameter 60
 set clock_buffer_distance 200
 set clock_ndr root_only
+# Each branch's core_clk pin gets a buffer of its own at the branch's edge,
+# whose slew the branch's views are made for
+set block_clock_pins {core_clk}
+set block_clock_buffer sg13g2_buf_16
 # Setup is repaired after the tree with this margin for the routed wires:
 # the top's nets cross up to 2.3 mm of the column, and its slack read 0.45 ns
 # worse at global routing than after the tree, and 0.5 ns worse extracted.
@@ -87,6 +91,12 @@ set edge_diode_blocks {pimc_branch}
 set antenna_iterations 5
 set antenna_ratio_margin 30
 set antenna_route_rounds 3
+# Each ECO pass puts a diode beside every gate within this share (%) of the
+# metal layers' cumulative limits, on nets under the fanout limit: the kit's
+# deck, read strictly, also counts the gate pin's own Metal1 (up to 5.3 of
+# the ratio of 200), which check_antennas leaves out.
+set antenna_cumulative_margin 10
+set antenna_fanout_limit 8
 
 # Fill, without decap cells
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

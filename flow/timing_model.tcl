@@ -33,12 +33,21 @@ if {$routed} {
 
 # Functional constraints without the port drivers, which write_timing_model
 # would count into every arc
+# The arcs are tables of output load only, made at the edge that the
+# constraints give each clock port: with none, an ideal one. Where a level
+# sets view_clock_transition, its clock ports get the slew that the level
+# above delivers to them at each corner, so that the view's clock-to-output
+# and its setup and hold arcs hold at that edge.
 set sdc_in [open $::env(SDC_FUNC)]
 set sdc_out [open $views_dir/$design.$corner.sdc w]
 foreach line [split [read $sdc_in] "\n"] {
   if {![string match "set_driving_cell *" $line]} {
     puts $sdc_out $line
   }
+}
+if {[info exists view_clock_transition]} {
+  puts $sdc_out "# Clock edges that the level above delivers at the $corner corner"
+  puts $sdc_out "set_input_transition [dict get $view_clock_transition $corner] \[get_ports {$view_clock_ports}\]"
 }
 close $sdc_in
 close $sdc_out
