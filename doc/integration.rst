@@ -87,6 +87,18 @@ registers to the branches' own. The registers on port paths lie within
 both levels the core insertion is 3.603 ns at slow and 1.586 ns at fast, with
 0.506 and 0.257 ns of skew.
 
+Each branch's ``core_clk`` pin is driven by an ``sg13g2_buf_16`` of its own
+just outside the branch's east edge. The branch's Liberty views give its
+clock-to-output and its setup and hold arcs as tables of output load only,
+made at one slew on the clock pin: 0.08 ns at slow, 0.06 ns at typical and
+0.04 ns at fast, which that buffer delivers. With an ideal edge in the view
+and the 0.48 ns slew that the top's tree had given branch 0 before, flat
+timing read the branch's ``mem_ack`` 0.11 ns later than the top's run did.
+The top's own views are made at an ideal edge on its clock pins, so the
+chip's tree should end in a strong buffer close to ``core_clk`` and
+``cfg_clk``: in the branch, a 0.48 ns slew moved clock-to-output by
+0.18 ns at slow.
+
 The lane clocks come from the PHY's clock recovery at 30.72 MHz and are
 asynchronous to every other clock. Their budgets count from the lane clock
 edge at the pin, so the chip matches no insertion for them, but it should

@@ -66,6 +66,65 @@ proc add_edge_diodes {diode_cell inputs block_masters} {
       incr wanted -1
     }
   }
+  # Where a level sets edge_diode_block_inputs, each input pin of a partition
+  # gets a diode of its own just outside the partition's edge. The
+  # partition's own diode beside its port buffer counts for the level above
+  # in the abstract's ANTENNADIFFAREA, but its router may join that diode to
+  # the net only through Metal4 or Metal5, and the kit's deck read strictly
+  # then takes the top's long Metal4 wire against the port buffer's gate
+  # alone (release 1.0: 222.1; with the margin diodes, three port buffers up
+  # to 237.7). A net at the fanout limit gets none.
+  if {[info exists ::edge_diode_block_inputs] && $::edge_diode_block_inputs} {
+    set pin_diodes 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      set block_inputs {}
+      set diodes {}
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] in $block_masters} {
+          lappend block_inputs $iterm
+        } elseif {[$inst getMaster] eq $master} {
+          lappend diodes [$inst getLocation]
+        }
+      }
+      foreach iterm $block_inputs {
+        if {$loads >= $::antenna_fanout_limit} {
+          puts "edge diodes: [$net getName] has $loads loads, no diode at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+          break
+        }
+        lassign [$iterm getAvgXY] found x y
+        set box [[$iterm getInst] getBBox]
+        set edges [list \
+          [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - 3 * $dbu}] $y] \
+          [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $dbu}] $y] \
+          [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - 5 * $dbu}]] \
+          [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $dbu}]]]
+        lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+        set covered 0
+        foreach place $diodes {
+          lassign $place diode_x diode_y
+          if {abs($diode_x - $x) + abs($diode_y - $y) <= $near} {
+            set covered 1
+          }
+        }
+        if {$covered} continue
+        set diode [odb::dbInst_create $block $master edge_diode_$count]
+        [$diode findITerm $diode_pin] connect $net
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        lappend diodes [list $x $y]
+        incr count
+        incr added
+        incr pin_diodes
+        incr loads
+      }
+    }
+    puts "edge diodes: $pin_diodes beside partition input pins"
+  }
   puts "edge diodes: $added added"
   if {$added} {
     global_connect

@@ -85,9 +85,11 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 
 set route_setup_margin 0.15
 set route_keep_buffers 1
 set antenna_diode sg13g2_antennanp
-# Diodes at the partitions' edges: beside each gate that a branch drives
+# Diodes at the partitions' edges: beside each gate that a branch drives,
 set edge_diode_inputs 0
 set edge_diode_blocks {pimc_branch}
+# and one just outside each branch input pin, on the top's side
+set edge_diode_block_inputs 1
 set antenna_iterations 5
 set antenna_ratio_margin 30
 set antenna_route_rounds 3
