@@ -221,7 +221,11 @@ the cells and macros inside. They leave out the block's own wire from the pin
 to the gate.
 
 Every input of the branch has an ``sg13g2_antennanp`` diode (2.0154 um2)
-beside its first gate. That gate is the ``sg13g2_buf_8`` port buffer on 118
+beside its first gate, and the top puts another just outside the branch's
+edge at each branch input pin on its side (but the clock pins, which
+have a buffer there, and nets that already have 8 loads), since the
+branch's router may join its own diode to the net only through Metal4 or
+Metal5. That gate is the ``sg13g2_buf_8`` port buffer on 118
 of its 174 inputs, a hold buffer in front of the port buffer on 51, and a
 clock or fanout buffer on the rest. The top's inputs reach 0.1092 to
 2.9016 um2 of gate, and 376 of its 396 inputs have no diffusion behind them.

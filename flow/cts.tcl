@@ -106,6 +106,51 @@ if {[info exists block_clock_pins]} {
   buffer_block_clock_pins $block_clock_pins $block_clock_buffer
 }
 
+# Outputs of the partitions onto long wires
+# A partition's output buffer is sized for the load that its constraints
+# give it (20 fF), and a branch's mem_ack then drove 0.13 to 0.25 pF of the
+# top's wire from an sg13g2_buf_2, 0.5 to 0.64 ns of a same-cycle path that
+# release 1.0's flat timing and a later top sign-off missed by about
+# 0.02 ns. Where a level lists block_output_pins, each of those pins drives
+# only a buffer of its own just outside the partition's edge, which drives
+# the top's loads.
+proc buffer_block_output_pins {pin_names buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach name $pin_names {
+      set iterm [$inst findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "no connected output pin $name on [$inst getName]"
+      }
+      set loads [lmap load [[$iterm getNet] getITerms] {
+        expr {[$load isInputSignal] ? [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"] : [continue]}}]
+      if {![llength $loads]} continue
+      lassign [$iterm getAvgXY] found x y
+      set box [$inst getBBox]
+      set edges [list \
+        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - 10 * $dbu}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + 3 * $dbu}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - 5 * $dbu}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + 3 * $dbu}]]]
+      lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+      set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $loads \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name output_pin_$count -net_name output_pin_net_$count]
+      if {[$block findInst [get_full_name $buffer]] eq "NULL"} {
+        error "no buffer after insert_buffer on [$inst getName]/$name"
+      }
+      incr count
+    }
+  }
+  puts "partition output pins: $count buffers added"
+}
+if {[info exists block_output_pins]} {
+  buffer_block_output_pins $block_output_pins $block_output_buffer
+}
+
 # Trees of related clocks
 # The tree builder balances each clock alone. Where two clocks have aligned
 # edges at their pins and paths between them, the earlier tree gets buffers

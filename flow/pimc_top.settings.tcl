@@ -68,6 +68,9 @@ set clock_ndr root_only
 # whose slew the branch's views are made for
 set block_clock_pins {core_clk}
 set block_clock_buffer sg13g2_buf_16
+# and each branch's mem_ack drives only a buffer of its own there
+set block_output_pins {mem_ack}
+set block_output_buffer sg13g2_buf_8
 # Setup is repaired after the tree with this margin for the routed wires:
 # the top's nets cross up to 2.3 mm of the column, and its slack read 0.45 ns
 # worse at global routing than after the tree, and 0.5 ns worse extracted.
@@ -118,11 +121,13 @@ set eco_hold_margin 0.03
 # it had put an sg13g2_buf_1 on a branch's mem_ack, which then drove 170 fF
 # at a 1.1 ns slew and took setup from -0.067 to -0.514 ns.
 set eco_slew_margin 0
-# Drivers whose extracted load lies within 2% of the kit's 300 fF default
-# limit get a buffer in the ECO: on the clean-checkout run of the third
-# pass, a hold buffer of the shift pass (hold8971) drove 300.8 fF in the
-# sign-off's extraction, where the flow's read just under 300.
-set eco_load_band {0.294 0.306}
+# Drivers whose extracted load lies within 5% under to 2% over the kit's
+# 300 fF default limit get a buffer in the ECO: on the clean-checkout run of
+# the third pass, a hold buffer of the shift pass (hold8971) drove 300.8 fF
+# in the sign-off's extraction, where the flow's read just under 300, and
+# with 2% under, hold8935 came out at 303.3 fF after the last pass's
+# rerouting (09a94a8).
+set eco_load_band {0.285 0.306}
 # A clock gate's enable path with less setup slack than the margin gets a
 # buffer behind each driver on it that slews over this
 set eco_gating_slew 0.5
