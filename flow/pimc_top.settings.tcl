@@ -114,7 +114,11 @@ set extraction_rules $::env(PLATFORM)/IHP_rcx_patterns.rules
 set extraction_rc {slow {1.0 1.12} typical {1.0 1.0} fast {1.0 0.88}}
 
 # ECO on the routed level
-set eco_setup_margin 0.05
+# The last pass repairs setup on the placement estimate of the nets that it
+# touches, and its own extraction after the rerouting has read up to
+# 0.07 ns worse: from -0.338 ns it came out at -0.017 ns with a margin of
+# 0.05 ns (5c9ebc5), and from +0.006 ns at -0.024 ns (09a94a8).
+set eco_setup_margin 0.15
 set eco_hold_margin 0.03
 # The ECO's repair_design keeps to the kit's own limits. With the 70% margin
 # of the earlier stages, and before the ECO estimated the wires it touches,
