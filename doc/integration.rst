@@ -8,8 +8,8 @@ Seaway-PIMC is delivered as the hardened top ``pimc_top``, 3430.56 x
 south on the west side, and the top's own logic is a column on the east side
 below a keep-out for the RF synthesizer PLL. These notes give what the chip
 must provide at the block's pins and what comes with the block. Figures are
-from the release run of release 1.0 (run record "Release 1.0: fixed
-outline, antenna values in the abstracts, hand-off views", section "Release
+from the release run of release 1.1 (run record "Release 1.1: clock edges
+at the branch pins, antenna margin, one-piece sign-off", section "Release
 run") unless another run is named.
 
 Pins
@@ -77,15 +77,15 @@ register bus master with its ``cfg_clk`` insertion, at each corner:
 ========================================  ========  ========  ========
 Mean arrival at the block's registers     Slow      Typical   Fast
 ========================================  ========  ========  ========
-``core_clk``                              3.141 ns  1.970 ns  1.344 ns
-``cfg_clk``                               3.233 ns  2.012 ns  1.350 ns
+``core_clk``                              3.156 ns  1.977 ns  1.348 ns
+``cfg_clk``                               3.257 ns  2.034 ns  1.373 ns
 ========================================  ========  ========  ========
 
 The top balances its ``cfg_clk`` tree to its ``core_clk`` tree, and its core
 registers to the branches' own. The registers on port paths lie within
-0.192 ns (core) and 0.071 ns (cfg) of the mean at slow. In flat timing over
-both levels the core insertion is 3.603 ns at slow and 1.586 ns at fast, with
-0.506 and 0.257 ns of skew.
+0.184 ns (core) and 0.067 ns (cfg) of the mean at slow. In flat timing over
+both levels the core insertion is 3.612 ns at slow and 1.575 ns at fast, with
+0.507 and 0.249 ns of skew.
 
 Each branch's ``core_clk`` pin is driven by an ``sg13g2_buf_16`` of its own
 just outside the branch's east edge. The branch's Liberty views give its
@@ -103,8 +103,8 @@ The lane clocks come from the PHY's clock recovery at 30.72 MHz and are
 asynchronous to every other clock. Their budgets count from the lane clock
 edge at the pin, so the chip matches no insertion for them, but it should
 route each lane's clock and data together from the PHY to the north edge. A
-lane clock reaches its latest register 1.28 ns (lane 0) to 1.88 ns (lane 3)
-after its pin at slow, with at most 0.112 ns of skew (flat timing).
+lane clock reaches its latest register 1.29 ns (lane 0) to 1.87 ns (lane 3)
+after its pin at slow, with at most 0.113 ns of skew (flat timing).
 
 Port budgets
 ============
@@ -200,14 +200,14 @@ The static IR-drop limit of 3% per rail is shared between the two levels,
 Level             Budget  Static IR drop
 ================  ======  ================
 ``pimc_branch``   1.5%    0.051% (0.61 mV)
-``pimc_top``      1.5%    0.152% (1.82 mV)
-Both levels       3%      0.203% (2.43 mV)
+``pimc_top``      1.5%    0.100% (1.20 mV)
+Both levels       3%      0.151% (1.81 mV)
 ================  ======  ================
 
 The drops are of 1.2 V, with the activity of the testbench's sustained
-workload, at which the whole block draws 219.4 mW. By budget the two levels
-spend the 3%. As measured they use 0.203%, so a chip that holds the whole
-rail to 3% has 2.8% (33.6 mV) left for its own grid up to the straps.
+workload, at which the whole block draws 219.7 mW. By budget the two levels
+spend the 3%. As measured they use 0.151%, so a chip that holds the whole
+rail to 3% has 2.8% (34.2 mV) left for its own grid up to the straps.
 
 Antennas
 ========
@@ -228,7 +228,7 @@ branch's router may join its own diode to the net only through Metal4 or
 Metal5. That gate is the ``sg13g2_buf_8`` port buffer on 118
 of its 174 inputs, a hold buffer in front of the port buffer on 51, and a
 clock or fanout buffer on the rest. The top's inputs reach 0.1092 to
-2.9016 um2 of gate, and 376 of its 396 inputs have no diffusion behind them.
+2.9016 um2 of gate, and 375 of its 396 inputs have no diffusion behind them.
 Without a diode the kit allows 200 times the gate area in metal, which for
 0.1092 um2 is about 110 um of minimum-width Metal2 in all. The chip should
 therefore put an ``sg13g2_antennanp`` beside each top input pin that it
@@ -255,7 +255,9 @@ Abstract LEF           ``write_abstract_lef``, antenna values      the branch's 
 Liberty, 3 corners     ``write_timing_model``, each of slow,       the branch's as the top's macro views in
                        typical and fast in a session of its own    its sign-off timing, the top's by none
                        on that corner's extracted SPEF, with the
-                       functional constraints
+                       functional constraints; the branch's at
+                       the slew of the top's buffer at its
+                       ``core_clk`` pin
 Verilog netlist        the final database                          sign-off gate-level testbench,
                                                                    equivalence and LVS, scan shift and
                                                                    four-state reset checks
@@ -275,21 +277,16 @@ that layout gave:
 ==========================================  ==============================================
 Check                                       Result
 ==========================================  ==============================================
-Flat timing over both levels, both modes    fail, setup -0.017 ns at slow on one endpoint
-                                            (branch 0's ``mem_ack`` into the LMS updater);
-                                            hold +0.045 ns at fast
+Flat timing over both levels, both modes    pass, setup +0.130 ns at slow, hold +0.046 ns
+                                            at fast
 Scan shift through every chain              pass, 28 chains, 122 items
 Four-state reset, RTL and final netlists    pass, 176 items
 Restart latency, RTL and final netlists     pass, spread 0.100 core cycles
-Antennas, the kit's deck read strictly      fail, 24 markers on 6 gate polygons, ratio up
-                                            to 222.1 against 200
+Antennas, the kit's deck read strictly      pass, no marker
 TopMetal2 spacing                           pass, 91 shapes, widest 4.000 um, so TM2.bR
                                             does not apply
 ==========================================  ==============================================
 
-The strict antenna markers are on a buffer input inside the branch (reported
-at branch 3 near (1909, 270) um), on a gate near the east edge of branch 3
-at (2820, 350) um, and on an input in the top's column at (3156, 890) um.
-The flat setup miss is a same-cycle path that the two levels' budgets
-split. Both lie inside the block, so the chip cannot mend them, and its own
-antenna run of the whole die will report the three gates.
+The chip's own antenna run of the whole die reads the block's nets with the
+chip's wiring added at the pins, which the block's checks do not see: the
+abstracts' values leave out the block's own wire from each pin to its gate.

@@ -36,3 +36,10 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,comm
 2026-12-25-release-1.0,2026-12-25,pimc_top,eco,-0.549,-,0.044,-,-,-,-,f7f7df6,same run; ECO rounds: +0.027 after round 1 then -0.549; round 3 stopped in the detailed router
 2026-12-25-release-1.0,2026-12-25,pimc_branch,signoff,0.201,0.000,0.046,0,0,679845,40629,082ff0f,release run in a clean clone; SIGNOFF PASS; layout as in the third pass
 2026-12-25-release-1.0,2026-12-25,pimc_top,signoff,0.104,0.000,0.045,0,0,261393,17663,082ff0f,release run; SIGNOFF PASS; antenna values in the branch LEF; strict antenna 24 markers
+2026-12-26-release-1.1,2026-12-26,pimc_branch,signoff,0.196,0.000,0.046,0,0,679910,40641,1919198,trial s7c; margin diodes in the ECO; views at the top's clock edge; SIGNOFF PASS; strict antenna on the branch GDS no marker
+2026-12-26-release-1.1,2026-12-26,pimc_top,signoff,0.008,0.000,0.045,0,0,-,-,1919198,trial s7c; SIGNOFF PASS; flat timing pass; strict antenna 72 markers at three branch port buffers
+2026-12-26-release-1.1,2026-12-26,pimc_top,signoff,-0.024,-0.028,-,0,-,-,-,09a94a8,clean run release4; FAIL on setup (mem_ack) and one load (hold8935 303.3 fF); stopped in DRC
+2026-12-26-release-1.1,2026-12-26,pimc_top,eco,-0.017,-0.017,0.060,-,-,-,-,5c9ebc5,trial s7e; ECO's own extraction; mem_ack class +0.03
+2026-12-26-release-1.1,2026-12-26,pimc_top,eco,0.126,0.000,0.061,-,-,-,-,720ea3c,trial s7f; ECO's own extraction
+2026-12-26-release-1.1,2026-12-26,pimc_branch,signoff,0.196,0.000,0.046,0,0,679910,40641,720ea3c,release run in a clean clone; make signoff in one piece; SIGNOFF PASS
+2026-12-26-release-1.1,2026-12-26,pimc_top,signoff,0.126,0.000,0.055,0,0,266945,18598,720ea3c,release run; SIGNOFF PASS; every own check passed; strict antenna no marker
