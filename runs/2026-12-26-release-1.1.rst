@@ -359,6 +359,11 @@ The run's script::
     make handoff THREADS=8 > $L/handoff.log 2>&1; t "handoff rc $?"
     t end
 
+CI (``.ci/run`` with an empty HOME) in a clean clone of 720ea3c: 7 passed,
+0 failed, in 11 min 26 s. A first attempt, started with the whole
+environment cleared, lost the machine's ``FLOW_HOME`` and stopped in the
+branch's synthesis on every flow step; it is not counted.
+
 What failed or went unchecked
 -----------------------------
 

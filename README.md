@@ -25,8 +25,8 @@ The figures below come from that run (run record "Release 1.1: clock edges
 at the branch pins, antenna margin, one-piece sign-off" under `runs/`,
 figures in `runs/signoff.csv`); the records landed in the commits after
 720ea3c. The layout figures are the sign-off command's own, on its fresh
-extraction. CI (`.ci/run` with an empty HOME) on 720ea3c: see the last line of this
-section.
+extraction. CI (`.ci/run` with an empty HOME) passed in a clean clone of 720ea3c
+(7 passed, 0 failed, in 11 min 26 s).
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
