@@ -894,7 +894,12 @@ up the column and then through a branch to the west end of its strip. The
 5.1 ns insertion limit is split into at most 2.0 ns from the port to each
 branch pin and at most 2.3 ns inside the branch, with the top's own registers
 balanced to the mean arrival inside the branches so that the whole block stays
-within 0.8 ns of skew. Each lane clock gets at most 2.0 ns in the corridor
+within 0.8 ns of skew. The tree builder balances a branch's clock pin only
+to the earliest and latest register that the branch's view gives, so each
+branch's view stage also writes its registers' mean arrival per corner
+beside the view, and the top delays each branch clock pin until that mean,
+counted from the pin, sits 0.1 ns before the median of the top's own
+registers. Each lane clock gets at most 2.0 ns in the corridor
 and 1.5 ns inside the branch, against 4.6 ns, and its tree spans only the
 lane receiver and the write side of the elastic buffer.
 
@@ -916,6 +921,17 @@ on the tree in clusters of up to eight within 150 um in the branch, and the
 leaves of the tree are sized for their load. A register that is clocked in
 every cycle but holds its value (the static settings) loads only when its
 input differs from it, under a gate of its own.
+
+The tree builder makes the tree below each gate apart and hangs the gate on
+its parent like a register, so that a gate's registers come a gate and a
+subtree after the registers beside it, or, where its balancer takes the
+gate higher, well before them. After the tree, each gate's registers are
+brought to the median arrival of the ungated registers at slow, less what
+the routed wires add to a gated tree against the rest (0.12 ns in the
+branch): a late gate moves to an earlier node of the ungated tree near it,
+an early gate and an early leaf of the ungated tree get buffers at their
+clock input. The top's east port registers, which load with their branch's
+valid, come to the other port registers' arrival this way.
 
 Port budgets
 ------------

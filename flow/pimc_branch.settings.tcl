@@ -75,6 +75,16 @@ set clock_leaf_cap_derate 0.5
 # gate's registers had a 167 ps clock edge at the typical corner, against
 # the sign-off's 150 ps.
 set clock_gate_span 300
+# Each gate's registers are brought within these windows (ns, late then
+# early) of the ungated registers' median at slow plus the target, a late
+# gate by moving it to an earlier tap within the radius (um), an early one
+# by buffers. From the tree's estimate to the routed branch of 405de77 the
+# gated registers moved 0.12 ns (sd 0.05) later against the ungated median,
+# which the target allows for.
+set clock_gate_target -0.12
+set clock_gate_window {0.08 0.12}
+set clock_delay_buffer sg13g2_buf_2
+set clock_tap_radius 400
 # The tree builder puts the clock gates on the macros' tree, in clusters of
 # up to four within 1.6 mm by default. With about 150 gates, clusters of
 # eight within 150 um took the tree stage's skew from 0.77 to 0.56 ns, and

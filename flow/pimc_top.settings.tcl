@@ -64,6 +64,19 @@ set clock_leaf_cap_derate 0.5
 # A clock gate's registers are grouped into 300 um squares, each with a
 # copy of the gate
 set clock_gate_span 300
+# Each gate's registers are brought within these windows (ns, late then
+# early) of the ungated registers' median at slow plus the target, a late
+# gate by moving it to an earlier tap within the radius (um), an early one
+# by buffers. From the tree's estimate to the routed branch of 405de77 the
+# gated registers moved 0.12 ns (sd 0.05) later against the ungated median,
+# which the target allows for.
+set clock_gate_target -0.12
+set clock_gate_window {0.08 0.12}
+set clock_delay_buffer sg13g2_buf_2
+set clock_tap_radius 400
+# Each branch's registers' mean arrival sits this far (ns) before the
+# top's ungated registers' median
+set block_clock_offset 0.1
 set clock_cluster_size 8
 set clock_fanout_limit 8
 set clock_split_buffer sg13g2_buf_8
