@@ -167,8 +167,8 @@ branch-route: $(BRANCH)/11_detail_route.odb
 # ECO on the routed database: the last setup and hold misses, repaired on
 # parasitics extracted at each corner, inside an incremental route. It
 # writes the final database with its DEF and netlist.
-$(BUILD_ROOT)/%/final.odb: $$($$*_ECO_INPUT) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/antennas.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/stage_report.tcl $(STAGE_INPUTS)
-	$(call openroad_stage,eco)
+$(BUILD_ROOT)/%/final.odb: $$($$*_ECO_INPUT) constraints/%.shift.sdc $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/antennas.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/stage_report.tcl $(STAGE_INPUTS)
+	$(call openroad_stage,eco,$($*_FINAL_ECO))
 
 # At the top, a functional pass comes first, and a pass on the shift
 # constraints then repairs hold alone: the tester's zero budget at the lane
@@ -181,14 +181,25 @@ $(BUILD_ROOT)/%/final.odb: $$($$*_ECO_INPUT) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/ant
 # nets of its own, it had left the lane pins 0.2 ns short in shift mode. With
 # branch views that carry the branch's on-chip variation, a margin of 0.1 ns
 # left two lane pins 0.135 ns short in shift mode at sign-off, after the last
-# functional pass had resized a hold buffer there to an sg13g2_buf_16.
+# functional pass had resized a hold buffer there to an sg13g2_buf_16. A
+# margin of 0.3 ns in its place put delay cells on functional nets, and the
+# functional pass after it started from -1.986 ns at 405de77 (-0.086 ns with
+# 0.1 from the same first pass). So the shift pass keeps 0.1 ns, two
+# functional passes follow it, and a last shift pass at 0.05 ns mends what
+# they cost in shift mode. In a trial with one functional pass there, the
+# pass read +0.128 ns on its estimate and left one path 0.008 ns short.
 pimc_branch_ECO_INPUT = $(BRANCH)/11_detail_route.odb
-pimc_top_ECO_INPUT = $(TOP)/13_shift_hold.odb
+pimc_top_ECO_INPUT = $(TOP)/15_eco.odb
+pimc_top_FINAL_ECO = ECO_MODE=shift ECO_HOLD_MARGIN=0.05
 ECO_DEPENDENCIES = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/antennas.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/stage_report.tcl $(STAGE_INPUTS)
 $(BUILD_ROOT)/%/12_eco.odb: $(BUILD_ROOT)/%/11_detail_route.odb $(ECO_DEPENDENCIES)
 	$(call openroad_stage,eco)
 $(BUILD_ROOT)/%/13_shift_hold.odb: $(BUILD_ROOT)/%/12_eco.odb $(ECO_DEPENDENCIES) constraints/%.shift.sdc
-	$(call openroad_stage,eco,ECO_MODE=shift ECO_HOLD_MARGIN=0.3)
+	$(call openroad_stage,eco,ECO_MODE=shift ECO_HOLD_MARGIN=0.1)
+$(BUILD_ROOT)/%/14_eco.odb: $(BUILD_ROOT)/%/13_shift_hold.odb $(ECO_DEPENDENCIES)
+	$(call openroad_stage,eco)
+$(BUILD_ROOT)/%/15_eco.odb: $(BUILD_ROOT)/%/14_eco.odb $(ECO_DEPENDENCIES)
+	$(call openroad_stage,eco)
 
 branch-route: $(BRANCH)/final.odb
 top-route: $(TOP)/final.odb

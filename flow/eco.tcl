@@ -174,6 +174,53 @@ proc route_changes {before drc_report} {
   return [dict size $touched]
 }
 
+# Chains of rebuffer cells
+# The setup repair can string dozens of rebuffer cells in series on one
+# path: at 405de77 the top's last pass put 38 sg13g2_buf_1 on
+# u_lms_updater.phase[22], read -0.140 ns on its estimate, and the
+# extraction read -1.796 ns. New rebuffer cells in series deeper than the
+# limit are taken out again, and the path is sized instead.
+proc remove_rebuffer_chains {before limit} {
+  set block [ord::get_db_block]
+  set rebuffers {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match rebuffer* $name] && ![dict exists $before $name]} {
+      dict set rebuffers $name $inst
+    }
+  }
+  # First rebuffer of each series and depth below it
+  set roots {}
+  dict for {name inst} $rebuffers {
+    set depth 1
+    set root $name
+    set current $inst
+    while {1} {
+      set net [[$current findITerm A] getNet]
+      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} break
+      set driver [[$net getFirstOutput] getInst]
+      if {![dict exists $rebuffers [$driver getName]] || $depth > 1000} break
+      set current $driver
+      set root [$driver getName]
+      incr depth
+    }
+    dict lappend roots $root [list $name $depth]
+  }
+  set removed {}
+  dict for {root members} $roots {
+    set deepest [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]]
+    if {$deepest >= $limit} {
+      lappend removed {*}[lmap member $members {lindex $member 0}]
+    }
+  }
+  puts "eco: [dict size $rebuffers] new rebuffer cells, [llength $removed] in series deeper than $limit taken out"
+  # remove_buffers with no argument takes out every buffer, the clock tree too
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+  }
+  return [llength $removed]
+}
+
 proc worst_slacks {} {
   set slow [sta::find_scene slow]
   set fast [sta::find_scene fast]
@@ -253,7 +300,21 @@ if {$repair_setup || $repair_hold || $electrical ne ""} {
   # sg13g2_nand2 above drive 2). It takes out no buffer: that joins two
   # routed nets, and the rerouting below follows only the cells that changed.
   if {$repair_setup} {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+    # Buffering follows each net's global route. After an earlier pass the
+    # database keeps guides that the detailed router did not update, and a
+    # functional pass after the shift pass stopped on one of them in a
+    # trial run (RSZ-0074, a route to one pin of two). Such a repair goes on
+    # without buffering.
+    if {[catch {repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal} message]} {
+      if {![string match *RSZ-0074* $message]} {
+        error $message
+      }
+      puts "eco: setup repair stopped on a stale global route ($message), repaired again without buffering"
+      repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_buffering
+    }
+    if {[remove_rebuffer_chains $before $eco_rebuffer_chain_limit]} {
+      repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_buffering
+    }
   }
   if {$mode eq "func"} {
     repair_gating_checks $eco_setup_margin $eco_gating_slew sg13g2_buf_4

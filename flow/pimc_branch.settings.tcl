@@ -134,6 +134,8 @@ set extraction_rc {slow {1.0 1.12} typical {1.0 1.0} fast {1.0 0.88}}
 # ECO on the routed level
 set eco_setup_margin 0.05
 set eco_hold_margin 0.03
+# Series of new rebuffer cells at least this deep are taken out
+set eco_rebuffer_chain_limit 8
 set eco_slew_margin 0
 # A clock gate's enable path with less setup slack than the margin gets a
 # buffer behind each driver on it that slews over this

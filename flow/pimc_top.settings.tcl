@@ -145,6 +145,8 @@ set extraction_rc {slow {1.0 1.12} typical {1.0 1.0} fast {1.0 0.88}}
 # 0.040 pF, 0.1 ns on its driver).
 set eco_setup_margin 0.15
 set eco_hold_margin 0.03
+# Series of new rebuffer cells at least this deep are taken out
+set eco_rebuffer_chain_limit 8
 # The ECO's repair_design keeps to the kit's own limits. With the 70% margin
 # of the earlier stages, and before the ECO estimated the wires it touches,
 # it had put an sg13g2_buf_1 on a branch's mem_ack, which then drove 170 fF
