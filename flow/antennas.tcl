@@ -1,10 +1,14 @@
 # Antenna diodes at a partition's edge
-# A partition's abstract carries no antenna values, so neither the router
-# nor check_antennas sees the gates behind its pins. A partition puts a diode
-# beside the load of each of its inputs (the port buffer), and the top one
-# beside each gate that a partition drives. A later stage adds them only for
-# the gates that its repair brought in: a net gets diodes up to the number of
-# its gates, each beside a gate with no diode of the net within 30 um.
+# A partition's abstract gives each output pin the diffusion of its drivers
+# on the pin's own layer, but inside the partition a driver can reach that
+# pin through Metal4 or Metal5 only. check_antennas then takes the top's
+# wire to the pin as protected where the kit's deck read strictly does not.
+# A partition puts a diode beside the load of each of its inputs (the port
+# buffer), and the top one beside each gate that a partition drives. A later
+# stage adds them only for the gates that its repair brought in: an input's
+# net gets diodes up to the number of its gates, and on a net that a
+# partition drives each gate gets one, in both cases beside a gate with no
+# diode of the net within 30 um.
 proc add_edge_diodes {diode_cell inputs block_masters} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -23,6 +27,7 @@ proc add_edge_diodes {diode_cell inputs block_masters} {
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set edge 0
+    set driven 0
     if {$inputs} {
       foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "INPUT"} {
@@ -35,6 +40,7 @@ proc add_edge_diodes {diode_cell inputs block_masters} {
       set inst_master [[$iterm getInst] getMaster]
       if {[$iterm isOutputSignal] && [$inst_master getName] in $block_masters} {
         set edge 1
+        set driven 1
       }
       if {$inst_master eq $master} {
         lappend diodes [[$iterm getInst] getLocation]
@@ -44,8 +50,14 @@ proc add_edge_diodes {diode_cell inputs block_masters} {
     set gates [llength [lmap iterm [$net getITerms] {
       expr {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock] && [[$iterm getInst] getMaster] ne $master ? 1 : [continue]}}]]
     set wanted [expr {$gates - [llength $diodes]}]
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    # A hold buffer that takes over a gate leaves the gate's diode on the
+    # partition's net, away from the buffer's input, so the count of diodes
+    # says nothing there. At 405de77, 77 hold buffers on such nets had none
+    # within 30 um, up to 330 um off, and the kit's deck read strictly failed
+    # four of them at ratios up to 613.
     foreach iterm [$net getITerms] {
-      if {$wanted <= 0} break
+      if {$wanted <= 0 && !$driven} break
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [$inst getMaster] eq $master} continue
       lassign [$inst getLocation] x y
@@ -57,6 +69,10 @@ proc add_edge_diodes {diode_cell inputs block_masters} {
         }
       }
       if {$covered} continue
+      if {$loads >= $::antenna_fanout_limit} {
+        puts "edge diodes: [$net getName] has $loads loads, no diode at [$inst getName]/[[$iterm getMTerm] getName]"
+        break
+      }
       set diode [odb::dbInst_create $block $master edge_diode_$count]
       [$diode findITerm $diode_pin] connect $net
       $diode setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
@@ -64,6 +80,7 @@ proc add_edge_diodes {diode_cell inputs block_masters} {
       incr count
       incr added
       incr wanted -1
+      incr loads
     }
   }
   # Where a level sets edge_diode_block_inputs, each input pin of a partition
