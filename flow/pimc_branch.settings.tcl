@@ -143,8 +143,8 @@ set eco_gating_slew 0.5
 
 # Timing views
 # The top drives core_clk from a buffer at the branch's edge; the views are
-# made at that buffer's slew on the pin at each corner (ns): after the
-# tree, 0.062 to 0.068 ns at slow and 0.03 at fast, with a little for the
-# routed wire
+# made at that buffer's slew on the pin at each corner (ns). The routed top
+# of 405de77 delivered 0.0906 to 0.0972 ns at slow, 0.0558 to 0.0602 at
+# typical and up to 0.0383 at fast
 set view_clock_ports {core_clk}
-set view_clock_transition {slow 0.08 typical 0.06 fast 0.04}
+set view_clock_transition {slow 0.11 typical 0.07 fast 0.045}
