@@ -49,3 +49,10 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,comm
 2026-12-26-release-1.2,2026-12-26,pimc_branch,cts,-0.627,-,-,-,-,-,-,6ae5fba,trial 3; placement buffers removed before repair_design (3615 put back); stopped at detailed routing
 2026-12-26-release-1.2,2026-12-26,pimc_branch,signoff,0.167,0.000,0.030,0,0,660725,39515,405de77,release run in a clean clone; SIGNOFF OPEN on the power goal (41.891 mW)
 2026-12-26-release-1.2,2026-12-26,pimc_top,signoff,-1.796,-16.620,0.089,0,0,310299,20949,405de77,release run; SIGNOFF FAIL on setup and port skew; power 178.707 mW; flat timing and strict antenna missed
+2026-12-26-clock-balance-trials,2026-12-26,pimc_top,signoff,-0.008,-0.008,-,-,-,-,-,3e80a32-dirty,T1: release 1.2's routed branch; gate balance and branch pin alignment; one functional ECO pass after the shift pass at 0.1 ns; port skew passes; flat core skew 0.818 ns slow
+2026-12-26-clock-balance-trials,2026-12-26,pimc_branch,eco,0.155,0.000,0.036,-,-,-,-,3e80a32-dirty,T2: gate balance with a tap within 0.08 ns of need and 250 um; flow extraction; register arrivals 1.997 to 2.697 ns slow; power 41.911 mW (power check only)
+2026-12-26-clock-balance-trials,2026-12-26,pimc_top,signoff,-0.009,-0.009,0.033,-,-,-,-,3e80a32-dirty,T3: on T2's branch; slack clocks power electrical antenna run; port skew passes; flat core skew 0.757 ns slow 0.408 fast; top's own power 11.043 mW
+2026-12-26-clock-balance-trials,2026-12-26,pimc_branch,eco,0.146,0.000,0.032,-,-,-,-,6736a00,T4: tap choice that brings a late gate nearer within 400 um; flow extraction; register arrivals 2.002 to 2.669 ns slow
+2026-12-26-clock-balance-trials,2026-12-26,pimc_branch,signoff,0.146,0.000,0.023,0,0,664141,39799,6736a00,T5 branch (T4's layout): make signoff without record; SIGNOFF OPEN on the power goal (42.181 mW)
+2026-12-26-clock-balance-trials,2026-12-26,pimc_top,signoff,0.111,0.000,0.040,0,0,273684,18275,6736a00,T5: on T4's branch; setup and port skew met; power 179.778 mW; flat setup +0.111 and core skew 0.901 ns slow (missed); strict antenna no marker
+2026-12-26-clock-balance-trials,2026-12-26,pimc_branch,signoff,0.144,0.000,0.029,-,-,-,-,6736a00-dirty,T6: leaf buffers sized to their load (30 and 60 fF) before the balance; power slack clocks electrical run; power 41.385 mW; not committed
