@@ -9,7 +9,7 @@ hardened branch `pimc_branch` placed four times inside the hardened top
 `pimc_top`, with twelve SRAM macros in all. RTL is SystemVerilog; the flow is
 our own Yosys and OpenROAD Tcl, one script a stage, driven by make.
 
-![Routed layout of the run of 405de77, cells coloured by unit: four branch strips with their SRAMs along the north edge of each, the top's column to the east, the PLL keep-out at the north-east corner](doc/images/pimc_units.png)
+![Routed layout of trial T5 (flow of 6736a00), cells coloured by unit: four branch strips with their SRAMs along the north edge of each, the top's column to the east, the PLL keep-out at the north-east corner](doc/images/pimc_units.png)
 
 ## Status
 
@@ -51,7 +51,9 @@ the tree builder's delay chains, which the moved gates loaded further.
 The kit's antenna deck read strictly found no marker on T5's chip GDS,
 and scan shift, the four-state reset, the restart tables, the floorplan
 and TopMetal2 checks passed. No release run has been made of these commits; `runs/signoff.csv`
-still holds the figures of 405de77's run. The RTL is frozen
+still holds the figures of 405de77's run. CI (`.ci/run` with an empty
+HOME) passed in a clean clone of 71e63b9 (7 passed, 0 failed, in 13 min
+17 s). The RTL is frozen
 at commit b7947c8: from there on an RTL change needs a reason from a
 report, a review or a failing test, and the power work's changes give
 theirs.
