@@ -18,6 +18,8 @@ module elastic_buffer (
   input  logic        write_start,
   input  logic        data_state,
   input  logic        sync_lost,
+  input  logic        setting_change,
+  input  logic        setting_applied,
 
   // core side
   input  logic        core_clk,
@@ -26,6 +28,7 @@ module elastic_buffer (
   input  logic        strobe,
   input  logic        release_request,
   input  logic        ctl_link_enable,
+  input  logic        ctl_scramble_enable,
   output logic        read_valid,
   output logic [31:0] read_word,
   output logic        read_word_valid,
@@ -139,8 +142,8 @@ module elastic_buffer (
   // Multiframe start pointer and alignment
   // q is loaded no later than the flag rises and holds while the flag is
   // high, so the core may read it while the synchronized flag is set. After
-  // a reset in the data state the flag waits for the next multiframe start,
-  // which loads q again.
+  // a reset in the data state or a change of the scrambling setting, the
+  // flag waits for the next multiframe start, which loads q again.
   always_ff @(posedge lane_clk) begin
     if (!write_reset_n) begin
       start_pointer <= 5'd0;
@@ -148,7 +151,7 @@ module elastic_buffer (
     end else begin
       if (write_enable & write_start)
         start_pointer <= write_pointer;
-      if (!data_state)
+      if (!data_state | setting_change)
         aligned <= 1'b0;
       else if (write_enable & write_start)
         aligned <= 1'b1;
@@ -196,6 +199,7 @@ module elastic_buffer (
   logic [4:0]  write_gray_core;
   logic [4:0]  write_pointer_core;
   logic        aligned_core;
+  logic        setting_core;
   logic        overflow_toggle_core;
   logic        overflow_seen;
   logic        overflow_event;
@@ -215,6 +219,12 @@ module elastic_buffer (
     .clk (core_clk),
     .d   (aligned),
     .q   (aligned_core)
+  );
+
+  sync_bit u_setting_sync (
+    .clk (core_clk),
+    .d   (setting_applied),
+    .q   (setting_core)
   );
 
   sync_bit u_overflow_sync (
@@ -277,7 +287,11 @@ module elastic_buffer (
   // release about three lane clocks late, so a release above 13 words would
   // meet a full buffer or read entries already overwritten.
   assign occupancy_fits = (stat_occupancy != 5'd0) & (stat_occupancy <= 5'd13);
-  assign link_up = ctl_link_enable & stat_aligned;
+
+  // Link up
+  // Until the lane shows the scrambling setting of the register, its flag
+  // may still come from frames decoded under the old one.
+  assign link_up = ctl_link_enable & stat_aligned & (setting_core == ctl_scramble_enable);
   assign take_release = release_request & ~released & link_up & occupancy_fits;
   assign lane_late = release_request & ~released & link_up & ~occupancy_fits;
   assign keep = released & link_up & ~overflow_event;

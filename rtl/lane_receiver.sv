@@ -25,7 +25,9 @@ module lane_receiver (
   output logic        write_valid,
   output logic        write_start,
   output logic        data_state,
-  output logic        sync_lost
+  output logic        sync_lost,
+  output logic        setting_change,
+  output logic        setting_applied
 );
 
   localparam logic [7:0] CONTROL_K = 8'hBC;
@@ -74,6 +76,20 @@ module lane_receiver (
     .d   (ctl_scramble_enable),
     .q   (scramble)
   );
+
+  // Setting change
+  // Frames decoded under the old setting must never be released, so a change
+  // counts as a new alignment in the buffer. The copy that goes back to the
+  // core moves one lane clock after that, so the core sees the lane's
+  // alignment drop before it sees the setting match.
+  logic scramble_previous;
+
+  always_ff @(posedge lane_clk) begin
+    scramble_previous <= scramble;
+    setting_applied <= scramble_previous;
+  end
+
+  assign setting_change = scramble ^ scramble_previous;
 
   // Control characters in the pin word
   // Bit 3 of each vector is octet 0, lane_data[31:24].

@@ -169,6 +169,8 @@ module pimc_branch #(
   logic        write_start;
   logic        data_state;
   logic        sync_lost;
+  logic        setting_change;
+  logic        setting_applied;
   logic        read_valid;
   logic [31:0] read_word;
   logic        read_word_valid;
@@ -185,7 +187,9 @@ module pimc_branch #(
     .write_valid         (write_valid),
     .write_start         (write_start),
     .data_state          (data_state),
-    .sync_lost           (sync_lost)
+    .sync_lost           (sync_lost),
+    .setting_change      (setting_change),
+    .setting_applied     (setting_applied)
   );
 
   elastic_buffer u_elastic_buffer (
@@ -199,12 +203,15 @@ module pimc_branch #(
     .write_start     (write_start),
     .data_state      (data_state),
     .sync_lost       (sync_lost),
+    .setting_change  (setting_change),
+    .setting_applied (setting_applied),
     .core_clk        (core_clk),
     .core_rst_n      (core_reset_n),
     .lane_rst_core_n (lane_reset_core_n),
     .strobe          (strobe),
     .release_request (release_request),
     .ctl_link_enable (link_enable),
+    .ctl_scramble_enable (scramble_enable),
     .read_valid      (read_valid),
     .read_word       (read_word),
     .read_word_valid (read_word_valid),

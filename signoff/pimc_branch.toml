@@ -105,8 +105,8 @@ reason = "Gray-coded pointers of the elastic buffer, each bit through sync_bit"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_elastic_buffer.aligned", "u_elastic_buffer.released", "u_elastic_buffer.overflow_toggle", "u_elastic_buffer.sync_lost_toggle", "scramble_enable"]
-reason = "level and toggle flags through sync_bit; scramble_enable is a static setting registered at the branch pin"
+from = ["u_elastic_buffer.aligned", "u_elastic_buffer.released", "u_elastic_buffer.overflow_toggle", "u_elastic_buffer.sync_lost_toggle", "u_lane_receiver.setting_applied", "scramble_enable"]
+reason = "level and toggle flags through sync_bit; scramble_enable is a static setting registered at the branch pin, and setting_applied its copy sent back from the lane side"
 
 [[crossing]]
 scheme = "qualified"
