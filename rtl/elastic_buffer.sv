@@ -4,8 +4,9 @@
 // its 5-bit write pointer has the same value q at every multiframe start.
 // The core side takes a release when the occupancy over q is 1 to 13, reads
 // the multiframe start at q and then one word per strobe. Pointers cross in
-// Gray code and flags through sync_bit, and the core reads an entry only once
-// the synchronized write pointer shows it written.
+// Gray code and flags through sync_bit. The core reads an entry only once the
+// synchronized write pointer shows it written, and the lane side never writes
+// an entry while its copy of the read pointer shows the buffer full.
 module elastic_buffer (
   // lane side
   input  logic        lane_clk,
@@ -115,13 +116,14 @@ module elastic_buffer (
   end
 
   // Full check
-  // A frame that meets a full buffer is stored marked invalid. Skipping the
-  // store instead would leave a word from 16 frames earlier in the entry,
-  // and a release soon after the overflow would read it as valid.
+  // A frame that meets a full buffer is not stored, since its entry is the
+  // one that the core reads next. The pointer still moves on, and the
+  // alignment drops until the next stored multiframe start, so that a later
+  // release never reads the words that were skipped.
   assign read_pointer_lane = gray_to_binary(read_gray_lane);
   assign full = released_lane & released_lane_delayed & ((write_pointer - read_pointer_lane) >= 5'd16);
-  assign store = write_reset_n & write_enable;
-  assign store_valid = write_valid & ~full;
+  assign store = write_reset_n & write_enable & ~full;
+  assign store_valid = write_valid;
 
   // Write pointer
   // Each pointer is kept as its Gray code, which is the bus that crosses,
@@ -142,8 +144,8 @@ module elastic_buffer (
   // Multiframe start pointer and alignment
   // q is loaded no later than the flag rises and holds while the flag is
   // high, so the core may read it while the synchronized flag is set. After
-  // a reset in the data state or a change of the scrambling setting, the
-  // flag waits for the next multiframe start, which loads q again.
+  // a reset in the data state, a change of the scrambling setting or a
+  // skipped frame, the flag waits for the next stored multiframe start.
   always_ff @(posedge lane_clk) begin
     if (!write_reset_n) begin
       start_pointer <= 5'd0;
@@ -151,7 +153,7 @@ module elastic_buffer (
     end else begin
       if (write_enable & write_start)
         start_pointer <= write_pointer;
-      if (!data_state | setting_change)
+      if (!data_state | setting_change | (write_enable & full))
         aligned <= 1'b0;
       else if (write_enable & write_start)
         aligned <= 1'b1;

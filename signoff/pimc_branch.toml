@@ -111,7 +111,7 @@ reason = "level and toggle flags through sync_bit; scramble_enable is a static s
 [[crossing]]
 scheme = "qualified"
 from = ["u_elastic_buffer.g_entry*", "u_elastic_buffer.start_pointer"]
-reason = "an entry is read only once the synchronized write pointer shows it written, and q only while the synchronized aligned flag is set"
+reason = "an entry is read only once the synchronized write pointer shows it written, and the lane side writes none while its synchronized read pointer shows the buffer full, so no entry changes while the core can read it; q is read only while the synchronized aligned flag is set"
 
 # Power on the bench's workload at the typical corner, about a fifth under
 # release 1.1's 50.8 mW
