@@ -194,11 +194,13 @@ module axi_regs #(
   logic [1:0]  bridge_select;
   logic [8:0]  bridge_address;
   logic        bridge_ack;
+  logic        bridge_failed;
   logic        bridge_data_clk;
   logic [31:0] bridge_rdata;
   logic [3:0]  owner;
   logic [3:0]  bridge_wants;
   logic [3:0]  lms_wants;
+  logic [3:0]  bridge_raise;
 
   assign core_in_reset = ~core_reset_n;
 
@@ -276,15 +278,13 @@ module axi_regs #(
         end
       end
 
+      // An issued write waits for the bridge through a core reset too, since
+      // only the bridge knows whether the word was written.
       if (write_issued) begin
-        if (core_in_reset) begin
+        if (bridge_free) begin
           write_issued <= 1'b0;
           s_axi_bvalid <= 1'b1;
-          s_axi_bresp <= RESP_SLVERR;
-        end else if (bridge_free) begin
-          write_issued <= 1'b0;
-          s_axi_bvalid <= 1'b1;
-          s_axi_bresp <= RESP_OKAY;
+          s_axi_bresp <= bridge_failed ? RESP_SLVERR : RESP_OKAY;
         end
       end
 
@@ -384,7 +384,7 @@ module axi_regs #(
       end
 
       if (read_issued) begin
-        if (core_in_reset) begin
+        if (core_in_reset | (bridge_free & bridge_failed)) begin
           read_issued <= 1'b0;
           s_axi_rvalid <= 1'b1;
           s_axi_rresp <= RESP_SLVERR;
@@ -409,7 +409,7 @@ module axi_regs #(
   always_comb begin
     if (read_decode) begin
       read_load_value = read_value;
-    end else if (core_in_reset) begin
+    end else if (core_in_reset | bridge_failed) begin
       read_load_value = 32'd0;
     end else begin
       read_load_value = bridge_rdata;
@@ -556,16 +556,16 @@ module axi_regs #(
   end
 
   // Bridge request, cfg side
-  // A request is pending while the two toggles differ. Both toggles and the
-  // request fields are cleared by the core reset only, so a request that has
-  // reached the core runs to its end through a cfg reset.
+  // A request is pending while the two toggles differ. A request that has
+  // reached the core runs to its end through a reset of either side, and
+  // the toggles and request fields are cleared only while both are in reset.
   assign bridge_free = (request_toggle == done_toggle);
   assign issue_read = read_queued & bridge_free & core_reset_n & cfg_reset_n;
   assign issue_write = write_queued & ~read_queued & bridge_free & core_reset_n & cfg_reset_n;
   assign issue_address = issue_read ? read_address[14:2] : write_address[14:2];
 
   always_ff @(posedge cfg_clk) begin
-    if (!core_reset_n) begin
+    if (!core_reset_n & !cfg_reset_n) begin
       request_toggle <= 1'b0;
       bridge_write <= 1'b0;
       bridge_branch <= 2'd0;
@@ -587,6 +587,7 @@ module axi_regs #(
   for (genvar b = 0; b < 4; b++) begin : g_port
     assign bridge_wants[b] = ~bridge_free & (bridge_branch == 2'(b));
     assign lms_wants[b] = lms_mem_req & (lms_mem_branch == 2'(b));
+    assign bridge_raise[b] = ~mem_req[b] & bridge_wants[b] & ~(lms_wants[b] & ~owner[b]);
 
     always_ff @(posedge core_clk) begin
       if (!core_side_reset_n) begin
@@ -613,11 +614,44 @@ module axi_regs #(
   assign bridge_ack = |(mem_ack & mem_req & ~owner);
 
   // Bridge answer, core side
+  // In a core reset the branches acknowledge only SRAM writes that landed,
+  // at most three cycles after this side's reset starts. A request caught
+  // by the reset ends with that acknowledge as written, and otherwise as
+  // failed after LATE_CYCLES.
+  localparam logic [2:0] LATE_CYCLES = 3'd7;
+
+  logic       bridge_raised;
+  logic       bridge_late_ack;
+  logic [2:0] late_count;
+
+  assign bridge_late_ack = bridge_raised & bridge_write & mem_ack[bridge_branch];
+
   always_ff @(posedge core_clk) begin
-    if (!core_side_reset_n) begin
+    if (!core_side_reset_n & !cfg_reset_n) begin
       done_toggle <= 1'b0;
-    end else if (bridge_ack) begin
-      done_toggle <= ~done_toggle;
+      bridge_raised <= 1'b0;
+      bridge_failed <= 1'b0;
+      late_count <= 3'd0;
+    end else if (!core_side_reset_n) begin
+      if (!bridge_free) begin
+        if (bridge_late_ack | (late_count == LATE_CYCLES)) begin
+          done_toggle <= ~done_toggle;
+          bridge_raised <= 1'b0;
+          bridge_failed <= ~bridge_late_ack;
+          late_count <= 3'd0;
+        end else begin
+          late_count <= late_count + 3'd1;
+        end
+      end
+    end else begin
+      late_count <= 3'd0;
+      if (bridge_ack) begin
+        done_toggle <= ~done_toggle;
+        bridge_raised <= 1'b0;
+        bridge_failed <= 1'b0;
+      end else if (bridge_raise[bridge_branch]) begin
+        bridge_raised <= 1'b1;
+      end
     end
   end
 

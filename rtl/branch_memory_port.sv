@@ -27,11 +27,13 @@ module branch_memory_port (
   // TX delay line SRAM
   output logic        tx_req,
   input  logic        tx_done,
+  input  logic        tx_written,
   input  logic [31:0] tx_rdata,
 
   // coefficient SRAM
   output logic        coef_req,
   input  logic        coef_done,
+  input  logic        coef_written,
   input  logic [31:0] coef_rdata,
 
   // capture SRAM
@@ -168,6 +170,18 @@ module branch_memory_port (
       answer_ack <= any_done;
   end
 
+  // Write acknowledge through reset
+  // An SRAM write registered just before the reset still lands, so its
+  // acknowledge runs on without reset and leaves in step with answer_ack.
+  // The top takes it in its own reset to answer the write with OKAY.
+  logic written_done;
+  logic written_ack;
+
+  always_ff @(posedge clk) begin
+    written_done <= tx_written || coef_written;
+    written_ack <= written_done;
+  end
+
   always_ff @(posedge clk) begin
     answer_data <= ({32{tx_done}} & tx_rdata) |
                    ({32{coef_done}} & coef_rdata) |
@@ -175,7 +189,7 @@ module branch_memory_port (
                    ({32{register_read}} & register_value);
   end
 
-  assign mem_ack = reset_n && answer_ack;
+  assign mem_ack = (reset_n && answer_ack) || written_ack;
   assign mem_rdata = answer_data;
 
 endmodule

@@ -38,6 +38,7 @@ module coef_store #(
   input  logic [7:0]              port_address,
   input  logic [31:0]             port_wdata,
   output logic                    port_done,
+  output logic                    port_written,
   output logic [31:0]             port_rdata
 );
 
@@ -232,6 +233,14 @@ module coef_store #(
       port_returning <= port_issued;
       port_done      <= port_returning;
     end
+  end
+
+  // Port write taken
+  // High in the cycle after the macro took a port write. It has no reset,
+  // because a write registered just before the reset still lands and must
+  // still be acknowledged.
+  always_ff @(posedge clk) begin
+    port_written <= port_issued && sram_write;
   end
 
   // Read data capture

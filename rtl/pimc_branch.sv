@@ -230,9 +230,11 @@ module pimc_branch #(
   logic [31:0] port_wdata;
   logic        tx_req;
   logic        tx_done;
+  logic        tx_written;
   logic [31:0] tx_rdata;
   logic        coef_req;
   logic        coef_done;
+  logic        coef_written;
   logic [31:0] coef_rdata;
   logic        capture_req;
   logic        capture_done;
@@ -267,9 +269,11 @@ module pimc_branch #(
     .port_wdata          (port_wdata),
     .tx_req              (tx_req),
     .tx_done             (tx_done),
+    .tx_written          (tx_written),
     .tx_rdata            (tx_rdata),
     .coef_req            (coef_req),
     .coef_done           (coef_done),
+    .coef_written        (coef_written),
     .coef_rdata          (coef_rdata),
     .capture_req         (capture_req),
     .capture_done        (capture_done),
@@ -321,6 +325,7 @@ module pimc_branch #(
     .port_address    (port_address[7:0]),
     .port_wdata      (port_wdata),
     .port_done       (coef_done),
+    .port_written    (coef_written),
     .port_rdata      (coef_rdata)
   );
 
@@ -354,6 +359,7 @@ module pimc_branch #(
     .port_address    (port_address[7:0]),
     .port_wdata      (port_wdata),
     .port_done       (tx_done),
+    .port_written    (tx_written),
     .port_rdata      (tx_rdata)
   );
 

@@ -41,6 +41,7 @@ module tx_delay_line (
   input  logic [7:0]  port_address,
   input  logic [31:0] port_wdata,
   output logic        port_done,
+  output logic        port_written,
   output logic [31:0] port_rdata
 );
 
@@ -347,6 +348,14 @@ module tx_delay_line (
       port_returning <= port_issued;
       port_done      <= port_returning;
     end
+  end
+
+  // Port write taken
+  // High in the cycle after the macro took a port write. It has no reset,
+  // because a write registered just before the reset still lands and must
+  // still be acknowledged.
+  always_ff @(posedge clk) begin
+    port_written <= port_issued && sram_write;
   end
 
   clock_gate u_port_gate (
