@@ -239,8 +239,9 @@ module canceller (
     end
   end
 
+  // The data loads only with a valid beside it, so it holds through reset
   always_ff @(posedge clk) begin
-    if (difference_valid)
+    if (difference_valid && reset_n)
       rxout_data <= {saturated_i, saturated_q};
   end
 

@@ -86,9 +86,9 @@ module io_staging (
   end
 
   // East output registers
-  // They take the synchronized reset itself, in the same cycle as the
-  // branch registers that they follow. The data holds between valid
-  // samples, as the pins promise.
+  // They take the synchronized reset itself. The data loads only with a
+  // valid that leaves beside it, so it holds between valid samples even
+  // when this reset and the branch's act a cycle apart.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       rxout_valid <= '0;
@@ -99,7 +99,7 @@ module io_staging (
 
   for (genvar k = 0; k < 4; k++) begin : g_output
     always_ff @(posedge core_clk) begin
-      if (branch_valid[k]) begin
+      if (branch_valid[k] && core_reset_n) begin
         rxout_data[k] <= branch_data[k];
       end
     end
