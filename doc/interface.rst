@@ -100,14 +100,17 @@ the read channel is idle, and ``rvalid`` follows.
 
 * Responses are OKAY (0), SLVERR (2) or DECERR (3).
 * A write with ``wstrb`` other than 4'b1111 has no effect and ends with
-  SLVERR.
+  SLVERR. This rule comes before the read-only, capture and reserved ones.
 * An address outside the map below ends with DECERR, which takes precedence
   over SLVERR. Address bits 1:0 are ignored.
 * A write to a read-only register has no effect and ends with OKAY.
 * After a cfg reset that leaves a branch write running in the core, the next
   write waits until that one has completed.
 * While the core is in reset, every access except to ``ID``, ``CONFIG`` and
-  ``LINK_STATUS`` ends with SLVERR, and writes have no effect.
+  ``LINK_STATUS`` ends with SLVERR, and writes have no effect. A branch write
+  that a core reset catches after the branch's SRAM took it has its effect
+  and ends with OKAY, and every other write that the reset catches ends with
+  SLVERR and has no effect.
 * A read and a write accepted in the same cycle on the same register: the
   read returns the value before the write.
 * A read and a write to branch resources that are pending together go to the
@@ -143,7 +146,9 @@ Top registers
    * - 0x000C
      - ``LINK_STATUS``
      - RO
-     - 3:0 lane k aligned (data state), 7:4 branch k released, 8 ``lmfc_valid``
+     - 3:0 lane k aligned (in the data state with its multiframe start known;
+       after a core reset, a change of ``scramble`` or an overflow, from the
+       lane's next multiframe start), 7:4 branch k released, 8 ``lmfc_valid``
        (a SYSREF edge has been seen), 9 core in reset
    * - 0x0010
      - ``ERROR``
@@ -296,7 +301,7 @@ All ports other than the lane and scan ports are on ``core_clk``.
    * - ``sync_release``
      - with strobe RBD of every multiframe while ``link_enable`` is set
    * - ``stat_aligned``
-     - lane in the data state, synchronized
+     - lane aligned, as ``LINK_STATUS`` bits 3:0, synchronized
    * - ``stat_occupancy[4:0]``
      - synchronized write pointer minus the multiframe-start pointer q
    * - ``stat_released``
@@ -323,6 +328,11 @@ Memory port handshake: the top raises ``mem_req`` with the other request
 fields and holds them until the cycle in which ``mem_ack`` is high. It then
 lowers ``mem_req`` for at least one cycle before the next request. The branch
 acknowledges within 64 cycles, at most six for the TX SRAM when no set load
-or capture competes, and never while ``core_rst_n`` is asserted. The branch
-registers the request at its pins and the answer before them, so these bounds
-include one cycle for each.
+or capture competes. The branch registers the request at its pins and the
+answer before them, so these bounds include one cycle for each.
+
+A core reset ends a pending request, and the top drops ``mem_req`` at its own
+core reset. From the second core edge after ``core_rst_n`` falls, the branch
+acknowledges only an SRAM write that it had registered before its reset took
+effect. That write lands, and its acknowledge comes at most three cycles
+after the branch's reset, so the top answers the AXI write with OKAY.

@@ -72,10 +72,10 @@ All timing below is referred to ``core_clk`` rising edges at the block pins.
   that does not sets ``sysref_error`` and, only while ``sysref_realign`` is
   set, becomes the new S.
 * No strobe is issued before the first SYSREF edge. At a realigning edge the
-  old count's strobe at that edge is still issued, so strobes stay at least
-  four cycles apart. Multiframe 0 of a new alignment has no strobe 0, so a
-  release at RBD = 0 first comes in multiframe 1, and ``ARRIVAL`` is first
-  taken at B(1).
+  old count's strobe at that edge is still issued, with its ``sync_frame0``
+  and ``sync_release``, so strobes stay at least four cycles apart.
+  Multiframe 0 of a new alignment has no strobe 0, so a release at RBD = 0
+  first comes in multiframe 1, and ``ARRIVAL`` is first taken at B(1).
 
 Every branch datapath unit is a time-multiplexed pipeline that takes one
 sample per strobe, so a branch accepts one sample every four core cycles at
@@ -93,7 +93,9 @@ edge t with B(n) <= t < B(n+1) and is the p-th valid of that multiframe
 it at address i mod 256. Numbering the samples from the LMFC, instead of from
 the newest stored sample, keeps every sample exactly once whatever the valid
 phase. Every valid after the 31st of a multiframe is stored at position 31,
-so a 33rd valid overwrites the 32nd sample and the last one stays.
+so a 33rd valid overwrites the 32nd sample and the last one stays. The
+branches number samples by the last alignment whose ``sync_align`` reached
+them, so an alignment replaced before its first strobe is not used.
 
 The number of a sample is known only six cycles after the pins, when a new
 alignment has had time to arrive, so the delay line keeps the last three
@@ -121,6 +123,13 @@ where Z(J) is formed from TX samples J - 8 - D (current tap) and J - 9 - D
 (previous tap), the NCO phase of strobe J - 8, and the coefficient set that
 was active at strobe J - 8. While ``TX_CTRL`` for the branch is 0 at strobe
 J - 8, Z(J) is 0 and the output equals the RX word.
+
+The previous tap is the sample read at the previous strobe, so for one strobe
+after a change of D it is J - 9 - D with the former D. The capture's
+previous reference follows it. The canceller pairs estimates and RX words by
+count across a new alignment too. After a reset the first eight strobes
+subtract zero, and a tap of a sample numbered below 0 is the word that the
+delay line held at its address.
 
 Datapath arithmetic
 ===================
@@ -244,7 +253,8 @@ sample read by the delay line carries the number of the bank that was active
 at its strobe down the pipeline, and each stage reads that bank, so a switch
 takes effect for whole samples. A bank is not reloaded while a sample that
 uses it is still in the pipeline. A switch takes effect at most 48 core
-cycles after the request reaches the branch. While a switch is pending, a
+cycles after the request reaches the branch. A switch requested before the
+first strobe stays busy until it. While a switch is pending, a
 further request is refused, and the branch status shows the switch as busy.
 
 A port access to the coefficient SRAM that arrives while a set is loading
@@ -313,12 +323,13 @@ Capture buffer (``capture_buffer``)
 
 Writing ``CAPTURE_CTRL.arm`` arms the capture. At the first strobe J0 after
 that at which the corrected output is valid, the capture records 256
-consecutive strobes. Entry e (e = 0 to 255) holds the reference x (TX sample
-J0 + e - 8 - D) in bits 63:32 and the residual out(J0 + e) in bits 31:0.
-At J0 it also latches the NCO phase phi(J0 - 8), the previous reference
-(TX sample J0 - 9 - D) and the set used by entry 0. If the output is invalid
-at any of the 256 strobes, ``invalid`` is set; if the set changes within the
-capture, ``set_changed`` is set. ``done`` rises after entry 255 is written.
+consecutive strobes. Entry e (e = 0 to 255) holds the reference x (TX sample J0
++ e - 8 - D) in bits 63:32 and the residual out(J0 + e) in bits 31:0. At J0 it
+also latches the NCO phase phi(J0 - 8), the previous reference (TX sample J0 -
+9 - D) and the set used by entry 0. If the output is invalid at any of the 256
+strobes, ``invalid`` is set; if the set changes within the capture,
+``set_changed`` is set. ``set_changed`` compares set numbers, so a switch to
+the set in use does not set it. ``done`` rises after entry 255 is written.
 
 LMS updater (``lms_updater``)
 -----------------------------
@@ -359,11 +370,12 @@ branch's estimate is disabled fits the weights to the raw RX signal; the
 updater does not check for it. For mu of 47 or more, A >>> mu is 0 or -1, so a
 negative sum still moves a weight by one step.
 
-The update steps the weights along the gradient of the residual power, so
-with a step small enough for the signal level the residual PIM power falls at
-every update. The updater regenerates the phase of every entry from phi0 and
-the step, which keeps the update right at any NCO offset and for a capture
-armed at any sample.
+The update steps the weights along the gradient of the residual power, so with
+a step suited to the signal level the residual PIM power falls over successive
+updates. Near convergence, or with a step so small that the rounding of A >>>
+mu dominates, one update can raise it slightly. The updater regenerates the
+phase of every entry from phi0 and the step, which keeps the update right at
+any NCO offset and for a capture armed at any sample.
 
 The duration of an update follows from its schedule and from the memory
 port. Every port access takes 8 cycles from one request to the next: the
@@ -469,13 +481,17 @@ A few further rules settle what JESD204B leaves to the receiver.
 Elastic buffer (``elastic_buffer``)
 ===================================
 
-The buffer holds 16 words of 33 bits: the sample and a valid bit. The write side runs on ``lane_clk`` and writes one
-word per lane clock from the first ILAS frame on. Its 5-bit write pointer
-counts words modulo 32 and crosses to the core in Gray code through
-``sync_bit`` stages; the 5-bit read pointer crosses back the same way. Since
-a multiframe is 32 words, the write pointer has the same value q at every
-multiframe start, and the lane reports q to the core as a static value while
-it is in the data state.
+The buffer holds 16 words of 33 bits: the sample and a valid bit. The write
+side runs on ``lane_clk`` and writes one word per lane clock from the first
+ILAS frame on. Its 5-bit write pointer counts words modulo 32 and crosses to
+the core in Gray code through ``sync_bit`` stages; the 5-bit read pointer
+crosses back the same way. Since a multiframe is 32 words, the write pointer
+has the same value q at every multiframe start, and the lane reports q to the
+core as a static value while it is in the data state.
+
+The write side stores nothing while its copy of the read pointer shows 16
+words held, so it never writes an entry that the core can still read. The
+write pointer still moves on with every frame.
 
 Release and deterministic latency
 ---------------------------------
@@ -483,16 +499,40 @@ Release and deterministic latency
 The release does not wait for the last lane. While ``LINK_CTRL.link_enable``
 is set, ``lane_deskew`` issues a release with strobe RBD of every
 multiframe, where RBD is ``LINK_CTRL.rbd`` (0 to 31). A branch that is not
-released, whose lane is in the data state, takes the release:
+released, whose lane is aligned and decodes with the scrambling setting of
+``LINK_CTRL``, takes the release:
 
 * the occupancy o = (synchronized write pointer - q) mod 32 is checked;
 * if 1 <= o <= 13 the read pointer is set to q and the branch is released;
 * otherwise ``lane_late`` is set and the branch waits for the next release.
 
+A lane is aligned from the first multiframe start that the write side stores
+in the data state. After a core reset, after a change of
+``LINK_CTRL.scramble`` as the lane receiver sees it, and after a frame that
+meets a full buffer, it is aligned again only from its next stored multiframe
+start. The lane receiver takes the setting two to three lane clocks after the
+register changes and reports it back to the core one lane clock after its
+alignment has dropped, and the branch takes no release while the reported
+setting differs from the register. So a release reads only words decoded
+under the setting of the register, and a release strobe that comes earlier is
+passed over without ``lane_late``.
+
 A released branch reads one word per strobe. If the buffer is empty at a
 strobe, ``underflow`` is set and the branch drops out of release. If the
 write side finds the buffer full, ``overflow`` is set and the branch drops out
-too. Clearing ``link_enable`` drops every branch out of release.
+too. A write finds it full when there are 16 words between itself and the
+read pointer as the write side sees it, two to three lane clocks late, so with
+14 to 16 words really held. The frame that meets a full buffer, and each
+after it while the write side sees it full, is not stored. The words already
+held are read as they were written until the branch drops out, and the next
+release comes no earlier than the lane's next stored multiframe start.
+
+A released branch whose lane leaves the data state (a transmitter restart)
+drops out of release at once, without ``underflow``. Clearing
+``link_enable`` drops every branch out of release. A realigning SYSREF edge
+leaves a released branch released, reading one word a strobe, and the latency
+of the release is restored by a link restart (``link_enable`` cleared and
+set).
 
 The word read at the release is the multiframe start, and the release edge is
 fixed by SYSREF and RBD, so a restart of a link with the same delays gives
@@ -574,15 +614,18 @@ window, nor clear part of a multi-bit value that another domain samples.
 Under ``scan_mode`` the ``reset_sync`` output follows the pin, so that
 shifting never resets a chain.
 
-In the top, the synchronized core reset does not go to the units directly.
-Each unit takes a registered copy of it, placed beside the unit, so that no
-reset net crosses the top in the cycle in which it acts. The LMS updater and
-the lane deskew therefore enter and leave reset one core cycle after the
-branches. The register unit's copy is taken on ``cfg_clk``, since most of its
-reset loads are cfg registers, and its core side takes a copy of that copy,
-two or three core cycles after the branches. The east output registers keep
-the synchronized reset itself, in step with the branch registers that they
-follow. The minimum lengths below still hold with these extra cycles.
+In the top, the synchronized core reset does not go to the units directly. Each
+unit takes a registered copy of it, placed beside the unit, so that no reset
+net crosses the top in the cycle in which it acts. The LMS updater and the lane
+deskew therefore enter and leave reset one core cycle after the top's
+synchronizer. The register unit's copy is taken on ``cfg_clk``, since most of
+its reset loads are cfg registers, and its core side takes a copy of that copy,
+two or three core cycles after the synchronizer. The east output registers take
+the synchronizer's output itself. Each branch synchronizes ``core_rst_n``
+itself, so a branch can enter or leave reset one core cycle before or after the
+top's synchronizer. A sample that the branch read before its reset may then
+still leave the pins, valid, in the next cycle. The minimum lengths below still
+hold with these extra cycles.
 
 .. list-table::
    :header-rows: 1
@@ -595,7 +638,7 @@ follow. The minimum lengths below still hold with these extra cycles.
      - the core domain of the top and of every branch, the static settings
        and the LMS updater; both sides of every elastic buffer
      - lane receivers keep their alignment; AXI accesses to core resources
-       end with SLVERR
+       end as the interface specification gives ("AXI4-Lite behaviour")
      - 24 core cycles (174 ns)
    * - ``cfg_rst_n``
      - the AXI interface, the interrupt enable and the bridge's cfg side
@@ -948,23 +991,23 @@ Power
 =====
 
 The branch has Metal1 rails, TopMetal1 vertical straps that are its supply
-pins, and Metal5 horizontal stripes over the SRAMs that cross their supply
-pins on Metal4. Over the standard cells the Metal5 stripes would run along
-the Metal1 rails, where the grid generator cannot place their vias, so the
-rails there reach TopMetal1 directly. The top has TopMetal1 vertical and TopMetal2 horizontal straps, with
-TopMetal2 as chip power, and joins each branch's TopMetal1 pins from
-TopMetal2. TopMetal2 lines wider than 5 um keep 5 um of space where they run
-side by side for more than 50 um (the kit's rule TM2.bR). The static IR-drop
-limit of 3% per rail is shared between the levels, 1.5% each, since their
-drops add.
+pins, and Metal5 horizontal stripes over the SRAMs that cross their supply pins
+on Metal4. Over the standard cells the Metal5 stripes would run along the
+Metal1 rails, where the grid generator cannot place their vias, so the rails
+there reach TopMetal1 directly. The top has TopMetal1 vertical and TopMetal2
+horizontal straps, with TopMetal2 as chip power, and joins each branch's
+TopMetal1 pins from TopMetal2. TopMetal2 lines wider than 5 um keep 5 um of
+space where they run side by side for more than 50 um (the kit's rule TM2.bR).
+The static IR-drop limit of 3% per rail is shared between the levels, 1.5%
+each, since their drops add.
 
 Scan
 ====
 
-Every flip-flop is a scan flip-flop. Chains stay inside one clock domain, so
-no lockup latches are needed; no chain is longer than 1,024 flip-flops or ends
-on a synchronizer's first stage. A branch has five core chains and one lane
-chain with their own ports (the first full-size synthesis has about 4,500 core
-flip-flops a branch, which four chains of 1,024 cannot hold), and the top brings each to its own pins next to
-three core chains and one cfg chain of its own. Clock gates are
-``sg13g2_slgcp_1`` with the test enable on ``scan_en``.
+Every flip-flop is a scan flip-flop. Chains stay inside one clock domain, so no
+lockup latches are needed; no chain is longer than 1,024 flip-flops or ends on
+a synchronizer's first stage. A branch has five core chains and one lane chain
+with their own ports (the first full-size synthesis has about 4,500 core
+flip-flops a branch, which four chains of 1,024 cannot hold), and the top
+brings each to its own pins next to three core chains and one cfg chain of its
+own. Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``.
