@@ -113,7 +113,9 @@
       "+test=switches +seed=7",
       "+test=txphase +seed=8",
       "+test=lane +seed=9",
-      "+test=registers +seed=10"
+      "+test=registers +seed=10",
+      "+test=scramble +seed=11",
+      "+test=overflow +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

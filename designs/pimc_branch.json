@@ -73,7 +73,9 @@
       "+test=switches +seed=7",
       "+test=txphase +seed=8",
       "+test=lane +seed=9",
-      "+test=registers +seed=10"
+      "+test=registers +seed=10",
+      "+test=scramble +seed=11",
+      "+test=overflow +seed=12"
     ],
     "instance": "dut.u_branch0"
   },

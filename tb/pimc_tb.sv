@@ -328,7 +328,15 @@ module pimc_tb;
     return -1;
   endfunction
 
+  // Strobe count of an epoch's strobe 0 from the grid. After a burst of
+  // SYSREF edges the count goes on from the last strobe before the burst,
+  // since a released branch reads one word a strobe across it.
+  longint epoch_carry [64];
+  bit     epoch_carried [64];
+
   function automatic longint epoch_shift(int n);
+    if (epoch_carried[n])
+      return epoch_carry[n];
     return floor_div(2 * (epoch_s[n] - grid_s), 9);
   endfunction
 
@@ -506,6 +514,16 @@ module pimc_tb;
     return shaped_sample(hash3(64'(seed), 64'h5458_0000 + 64'(k) + 64'(16 * n), 64'(index)));
   endfunction
 
+  // SYSREF high for one cycle at each edge of a burst
+  longint sysref_burst [$];
+
+  function automatic bit sysref_burst_at(longint edge_index);
+    foreach (sysref_burst[m])
+      if (sysref_burst[m] == edge_index)
+        return 1;
+    return 0;
+  endfunction
+
   // Inputs on core_clk, driven a little after each edge for the next one
   word_t  tx_overwritten [longint];
   longint tx_overwrite_edge [longint];
@@ -516,7 +534,7 @@ module pimc_tb;
     int     n;
     #(INPUT_DELAY);
     next_edge = cycle + 1;
-    sysref = (next_edge >= sysref_edge) && (next_edge < sysref_edge + sysref_length);
+    sysref = ((next_edge >= sysref_edge) && (next_edge < sysref_edge + sysref_length)) || sysref_burst_at(next_edge);
     for (int k = 0; k < 4; k++) begin
       n = epoch_at(next_edge);
       if (tx_valid_at(k, next_edge) || tx_extra_at(k, n, next_edge)) begin
@@ -961,6 +979,47 @@ module pimc_tb;
   longint link_change_from = -1;
   longint link_change_sure = -1;
 
+  // Last change of the scrambling setting. Frames that the lanes write before
+  // the first edge are decoded under the old setting, frames written after
+  // the second under the new one.
+  longint scramble_change_from = -1;
+  longint scramble_change_sure = -1;
+
+  function automatic longint edge_after(real at_time);
+    return longint'($ceil((at_time - start_time) / period));
+  endfunction
+
+  // Lane edge at which the receiver writes frame g into the buffer, two lane
+  // clocks after the pins took the word of its first octet
+  function automatic real frame_write_time(int k, longint g);
+    return lane_edge_time(k, lane_base[k] + g + 2);
+  endfunction
+
+  // Edge by which the lane has written its first multiframe start from a
+  // given edge on
+  function automatic longint start_written_after(int k, longint edge_index);
+    real    at_time;
+    longint g;
+    at_time = edge_time(edge_index);
+    g = 32 * floor_div(longint'($floor((at_time - frame_write_time(k, 0)) / lane_period)), 32);
+    while (frame_write_time(k, g) < at_time)
+      g += 32;
+    return edge_after(frame_write_time(k, g));
+  endfunction
+
+  // A lane in the data state shows itself aligned again only from its first
+  // multiframe start written under the new setting
+  task automatic note_scramble_change(input longint from_edge, input longint sure_edge);
+    longint aligned_edge;
+    scramble_change_from = from_edge;
+    scramble_change_sure = sure_edge;
+    for (int k = 0; k < 4; k++) begin
+      aligned_edge = start_written_after(k, sure_edge) + 8;
+      if (lane_in_data[k] && lane_aligned_at[k] < aligned_edge)
+        lane_aligned_at[k] = aligned_edge;
+    end
+  endtask
+
   // Active coefficient bank and TX_CTRL bit, as histories of candidates
   set_t   bank_content [4][16];
   longint bank_from [4][16];
@@ -1031,6 +1090,7 @@ module pimc_tb;
   int     branch_state [4];
   longint branch_delta [4];
   longint branch_maybe_strobe [4];
+  bit     branch_maybe_refused [4];
   longint branch_lenient_until [4];
   int     branch_lenient_final [4];
   longint branch_state_cycle [4];
@@ -1096,6 +1156,8 @@ module pimc_tb;
     longint slot;
     bit     found;
     bit     first;
+    bit     unsure;
+    bit     refused;
     longint low;
     longint high;
     int     outcome [2];
@@ -1116,6 +1178,17 @@ module pimc_tb;
         allow_error(k);
       return;
     end
+    // A multiframe start written under the old scrambling setting is never
+    // released, one written while the change reaches the lane may be
+    unsure = 0;
+    refused = 0;
+    if (scramble_change_from >= 0 && frame_write_time(k, g) < edge_time(scramble_change_sure)) begin
+      if (frame_write_time(k, g) < edge_time(scramble_change_from + 6))
+        refused = 1;
+      else
+        unsure = 1;
+    end
+
     // The release counts the writes made more than one core cycle before
     // its edge, and a count of 1 to 13 is taken
     first = (g == lane_link_first[k]);
@@ -1127,21 +1200,27 @@ module pimc_tb;
                cycle, strobe, k, g, low, high, first);
     if (outcome[0] == 0 && outcome[high - low] == 0) begin
       return;
-    end else if (outcome[0] == 1 && outcome[high - low] == 1) begin
+    end else if (outcome[0] == 1 && outcome[high - low] == 1 && !unsure && !refused) begin
       set_branch_state(k, RELEASED);
       branch_release_strobe[k] = strobe + epoch_shift(n);
       branch_delta[k] = strobe + epoch_shift(n) - g;
       branch_release_edge[k] = cycle;
       branch_expect_first[k] = 1;
+    end else if (outcome[0] == 2 && outcome[high - low] == 2 && (unsure || refused)) begin
+      allow_error(k);
     end else if (outcome[0] == 2 && outcome[high - low] == 2) begin
       late_recurring[k] = 1;
       expect_error(k, cycle + 12);
     end else begin
+      // A refused release is followed as a possible one, so that the words
+      // it would deliver are compared before the release itself is failed
       set_branch_state(k, MAYBE);
       branch_maybe_strobe[k] = strobe + epoch_shift(n);
+      branch_maybe_refused[k] = refused;
       branch_delta[k] = strobe + epoch_shift(n) - g;
       branch_release_edge[k] = cycle;
-      allow_error(k);
+      if (!refused || outcome[0] == 2 || outcome[high - low] == 2)
+        allow_error(k);
     end
   endtask
 
@@ -1326,16 +1405,19 @@ module pimc_tb;
     longint g;
     longint slot;
     bit     expected_valid;
+    bit     refused_taken;
+    string  during;
     c = cycle;
     v = rxout_valid[k];
     d = rxout_data[k];
 
-    // Data holds between valid cycles, a core reset aside
-    if (core_reset_window(c))
-      output_hold_known[k] = 0;
-    if (!v && output_hold_known[k] && d != output_hold_word[k])
-      fail($sformatf("rxout%0d_data changed to %h while rxout%0d_valid is low, it must hold %h (interface, Top ports; checker state %0d)",
-                     k, d, k, output_hold_word[k], branch_state[k]));
+    // Data holds between valid cycles, through a core reset too
+    if (!v && output_hold_known[k] && d != output_hold_word[k]) begin
+      during = core_reset_window(c) ? " during a core reset" : "";
+      fail($sformatf("rxout%0d_data changed to %h while rxout%0d_valid is low%s, it must hold %h (interface, Top ports; checker state %0d)",
+                     k, d, k, during, output_hold_word[k], branch_state[k]));
+      output_hold_word[k] = d;
+    end
 
     // Lenient window ends, in a given state or in the one the pins show
     if (branch_state[k] == LENIENT && c > branch_lenient_until[k]) begin
@@ -1350,7 +1432,6 @@ module pimc_tb;
     if (core_reset_window(c) && c >= core_reset_fall + 4) begin
       if (v)
         fail($sformatf("rxout%0d_valid high during core reset (design, Resets)", k));
-      output_hold_known[k] = 0;
       return;
     end
 
@@ -1363,12 +1444,22 @@ module pimc_tb;
     end
     absolute = strobe + epoch_shift(n);
 
+    refused_taken = 0;
     if (branch_state[k] == MAYBE) begin
       if (absolute == branch_maybe_strobe[k]) begin
         set_branch_state(k, v ? RELEASED : IDLE);
         branch_expect_first[k] = v;
+        refused_taken = v && branch_maybe_refused[k];
       end else if (v)
         fail($sformatf("rxout%0d_valid high before the release that it could follow", k));
+    end
+
+    // After an overflow, the strobes before the overflow has crossed its two
+    // synchronizer stages still read. The strobe one cycle later may read
+    // too, and every later one finds the branch out of release.
+    if (branch_state[k] == RELEASED && buffer_full_edge[k] >= 0) begin
+      if (c > buffer_full_edge[k] + OUTPUT_CYCLES || (c == buffer_full_edge[k] + OUTPUT_CYCLES && !v))
+        set_branch_state(k, IDLE);
     end
 
     if (branch_state[k] == IDLE || (branch_state[k] == RELEASED && branch_expect_first[k]
@@ -1384,7 +1475,10 @@ module pimc_tb;
     slot = modulo(g, RING);
     expected_valid = frame_tag[k][slot] == g && frame_user[k][slot] && frame_good[k][slot];
     if (branch_state[k] == RELEASED && v != expected_valid) begin
-      if (expected_valid)
+      if (expected_valid && buffer_full_edge[k] >= 0 && c >= buffer_full_edge[k] + OUTPUT_CYCLES - 2)
+        fail($sformatf("rxout%0d_valid low at strobe J = %0d, which read lane frame %0d (sample %h) after the write side found the buffer full and before the branch dropped out (design, Release and deterministic latency)",
+                       k, strobe, g, frame_sample[k][slot]));
+      else if (expected_valid)
         fail($sformatf("rxout%0d_valid low at strobe J = %0d, expected lane frame %0d (sample %h) there (design, Latency budget)",
                        k, strobe, g, frame_sample[k][slot]));
       else
@@ -1406,6 +1500,9 @@ module pimc_tb;
       // arrives were formed before it
       if (!(core_reset_fall >= 0 && c >= core_reset_fall && c < core_reset_fall + 4))
         check_sample(k, n, strobe, frame_sample[k][slot], d);
+      if (refused_taken)
+        fail($sformatf("rxout%0d_valid high from a release at strobe J = %0d on lane frame %0d, a multiframe start written under the former scrambling setting (design, Lane receiver)",
+                       k, strobe, g));
       delivered[k]++;
       output_hold_known[k] = 1;
       output_hold_word[k] = d;
@@ -1432,6 +1529,62 @@ module pimc_tb;
       last_output_cycle[k] = -1;
     end
   endtask
+
+  // Elastic buffer as its write side sees it, in frame numbers: the next
+  // frame that the core reads, and that number through the two synchronizer
+  // stages on the lane clock. The core reads at strobe edge E in edge E + 2,
+  // and the lane writes frame g at lane edge lane_base + g + 2. Lane edges
+  // must lie apart from the core edges while it runs.
+  bit     buffer_watch [4];
+  longint buffer_read_next [4];
+  longint buffer_read_meta [4];
+  longint buffer_read_lane [4];
+  longint buffer_full_edge [4] = '{-1, -1, -1, -1};
+
+  task automatic watch_buffers(input bit on);
+    for (int k = 0; k < 4; k++) begin
+      buffer_watch[k] = on;
+      buffer_read_next[k] = NEVER;
+      buffer_read_meta[k] = NEVER;
+      buffer_read_lane[k] = NEVER;
+      buffer_full_edge[k] = -1;
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    int     n;
+    longint strobe;
+    for (int k = 0; k < 4; k++)
+      if (buffer_watch[k] && branch_state[k] == RELEASED && (buffer_full_edge[k] < 0 || cycle - 2 < buffer_full_edge[k])) begin
+        n = epoch_at(cycle - 2);
+        strobe = (n >= 0) ? strobe_at(epoch_s[n], cycle - 2) : -1;
+        if (strobe > 0)
+          buffer_read_next[k] = strobe + epoch_shift(n) - branch_delta[k] + 1;
+      end
+  end
+
+  // The frame that finds 16 unread frames, as the lane sees the read pointer,
+  // is the overflow. Its first core edge is kept.
+  for (genvar k = 0; k < 4; k++) begin : g_buffer_model
+    always @(posedge lane_clk[k]) begin
+      longint g;
+      g = lane_word[k] - lane_base[k] - 2;
+      if (buffer_watch[k] && buffer_full_edge[k] < 0 && g - buffer_read_lane[k] >= 16) begin
+        if (branch_state[k] == RELEASED) begin
+          buffer_full_edge[k] = cycle + 1;
+          expect_error(4 + k, cycle + 20);
+          if (lane_aligned_at[k] < start_written_after(k, cycle) + 8)
+            lane_aligned_at[k] = start_written_after(k, cycle) + 8;
+          if (verbose)
+            $display("%0d: lane %0d writes frame %0d into a full buffer, next read frame %0d as the lane sees it", cycle,
+                     k, g, buffer_read_lane[k]);
+        end else if (branch_state[k] == LENIENT)
+          allow_error(4 + k);
+      end
+      buffer_read_lane[k] = buffer_read_meta[k];
+      buffer_read_meta[k] = buffer_read_next[k];
+    end
+  end
 
   // ==========================================================================
   // AXI4-Lite master and protocol checks
@@ -1722,6 +1875,64 @@ module pimc_tb;
     end
   end
 
+  // Write driven on the pins while the write engine is idle: address and
+  // data together from the drive point after a given even edge (or the next
+  // one), bready high throughout
+  task automatic direct_write_start(input logic [15:0] address, input word_t data, input longint drive_edge,
+                                    output longint accepted);
+    int step;
+    while (write_ticket_next != write_ticket_done + 1 || axi_awvalid || axi_wvalid || axi_bready)
+      @(posedge core_clk);
+    if (drive_edge >= 0) begin
+      if (drive_edge <= cycle || drive_edge % 2 != 0)
+        fail($sformatf("bench: direct write to %h cannot start at edge %0d", address, drive_edge));
+      wait_until_cycle(drive_edge - 1);
+    end
+    cfg_drive_point();
+    axi_accesses++;
+    axi_awaddr = address;
+    axi_awvalid = 1'b1;
+    axi_wdata = data;
+    axi_wstrb = 4'b1111;
+    axi_wvalid = 1'b1;
+    axi_bready = 1'b1;
+    step = 0;
+    forever begin
+      cfg_sample_point();
+      if (s_axi_awready)
+        break;
+      cfg_drive_point();
+      step++;
+      if (step > 4000)
+        fail($sformatf("AXI write to %h not accepted within 4000 cfg cycles", address));
+    end
+    accepted = cycle + 1;
+    count_branch_access(address);
+    cfg_drive_point();
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_wdata = random32();
+  endtask
+
+  task automatic direct_write_finish(output int response, output longint answered);
+    int step;
+    step = 0;
+    forever begin
+      cfg_sample_point();
+      if (s_axi_bvalid) begin
+        response = int'(s_axi_bresp);
+        answered = cycle + 1;
+        cfg_drive_point();
+        axi_bready = 1'b0;
+        return;
+      end
+      cfg_drive_point();
+      step++;
+      if (step > 4000)
+        fail("AXI write got no response within 4000 cfg cycles");
+    end
+  endtask
+
   // Protocol of the slave at every cfg sample point
   function automatic bit cfg_reset_hold(longint c);
     return cfg_reset_fall >= 0 && c >= cfg_reset_fall + 6 && (cfg_reset_rise == NEVER || c <= cfg_reset_rise + 2);
@@ -1979,6 +2190,8 @@ module pimc_tb;
     link_change_sure = last_answered + 12;
     if (link_change_sure - link_change_from > 46)
       fail($sformatf("bench: LINK_CTRL write took %0d cycles", link_change_sure - link_change_from));
+    if (scramble != scramble_model)
+      note_scramble_change(last_accepted, last_answered + 24);
     link_enable_model = enable;
     rbd_model = rbd;
     realign_model = realign;
@@ -2101,6 +2314,8 @@ module pimc_tb;
     realign_model = 0;
     link_change_from = -1;
     link_change_sure = -1;
+    if (scramble_model)
+      note_scramble_change(cycle, cycle + 40);
     scramble_model = 0;
     for (int k = 0; k < 4; k++) begin
       tx_delay_model[k] = 2;
@@ -2172,6 +2387,7 @@ module pimc_tb;
       epoch_end[epoch_count - 1] = edge_index;
     epoch_s[epoch_count] = edge_index;
     epoch_end[epoch_count] = NEVER;
+    epoch_carried[epoch_count] = 0;
     epoch_count++;
   endtask
 
@@ -2290,6 +2506,54 @@ module pimc_tb;
       fail($sformatf("%s: LINK_STATUS %h shows the core in reset", what, value));
     if (value[31:10] != 0)
       fail($sformatf("%s: LINK_STATUS %h has undefined bits set", what, value));
+  endtask
+
+  // LINK_STATUS while lanes must show themselves unaligned: a lane in the
+  // mask may be aligned again only once it has written a multiframe start
+  // from its given edge on
+  int unaligned_checked = 0;
+
+  task automatic check_unaligned(input logic [3:0] mask, input longint since [4], input string what);
+    word_t  value;
+    longint rise;
+    read_register(ADDRESS_LINK_STATUS, value);
+    if (last_response != OKAY)
+      return;
+    for (int k = 0; k < 4; k++)
+      if (mask[k] && lane_in_data[k]) begin
+        rise = start_written_after(k, since[k]);
+        if (last_answered < rise) begin
+          unaligned_checked++;
+          if (value[k])
+            fail($sformatf("%s: LINK_STATUS %h shows lane %0d aligned, but its first multiframe start since edge %0d is written at edge %0d (interface, Register map; design, Lane receiver)",
+                           what, value, k, since[k], rise));
+        end
+      end
+  endtask
+
+  // LINK_CTRL written on the pins, with the models taken over at the
+  // handshake
+  task automatic link_ctrl_direct(input word_t value, input longint drive_edge, output longint accepted);
+    int     response;
+    longint answered;
+    direct_write_start(ADDRESS_LINK_CTRL, value, drive_edge, accepted);
+    if (value[2] != scramble_model)
+      note_scramble_change(accepted, accepted + 24);
+    if (link_enable_model && !value[0])
+      drop_branches(4'b1111, accepted + 20, IDLE);
+    if (!value[0])
+      for (int k = 0; k < 4; k++)
+        late_recurring[k] = 0;
+    link_enable_model = value[0];
+    realign_model = value[1];
+    scramble_model = value[2];
+    rbd_model = int'(value[12:8]);
+    link_change_from = accepted - 2;
+    link_change_sure = accepted + 4;
+    direct_write_finish(response, answered);
+    if (response != OKAY)
+      fail($sformatf("AXI write of %h to LINK_CTRL answered %0d, expected OKAY (interface, AXI4-Lite behaviour)", value,
+                     response));
   endtask
 
   // ARRIVAL just after a boundary, against the pins
@@ -2446,6 +2710,8 @@ module pimc_tb;
         switch_and_wait(k, 1);
     if (scramble) begin
       write_register(ADDRESS_LINK_CTRL, 32'h0000_0004);
+      if (!scramble_model)
+        note_scramble_change(last_accepted, last_answered + 24);
       scramble_model = 1;
     end
     wait_lanes_aligned(4'b1111, 4000);
@@ -2589,13 +2855,21 @@ module pimc_tb;
   endtask
 
   // Arrivals in eighths of a core cycle: a base and a skew of 0 to 6 words
+  bit lane_edges_apart = 0;
+
   task automatic plan_lanes(input bit random_offsets);
-    int base_eighths;
-    int skew_eighths;
+    int  base_eighths;
+    int  skew_eighths;
+    real arrival;
     base_eighths = random_range(0, 32 * 36 - 1);
     for (int k = 0; k < 4; k++) begin
       skew_eighths = random_range(0, 6 * 36);
-      plan_lane(k, real'(base_eighths + skew_eighths) / 36.0 + 4.0, random_offsets ? random_range(0, 3) : 0);
+      arrival = real'(base_eighths + skew_eighths) / 36.0 + 4.0;
+      // Whole words and 1/18 put every lane edge a quarter core period
+      // away from the core edges
+      if (lane_edges_apart)
+        arrival = $floor(arrival) + 1.0 / 18.0;
+      plan_lane(k, arrival, random_offsets ? random_range(0, 3) : 0);
       lane_delay[k] = random_real(2.05, 13.95);
     end
   endtask
@@ -3663,6 +3937,15 @@ module pimc_tb;
     expect_register(ADDRESS_IRQ_ENABLE, irq_enable_model, 32'hFFFF_FFFF, "IRQ_ENABLE kept through a core reset");
     rebuild_link(4'b1111, 0);
 
+    // Core reset from each cycle after a strobe edge, with samples on their
+    // way to the pins. The output checker holds the data through it.
+    for (int offset = 0; offset < 9; offset++) begin
+      wait_cycles(random_range(40, 200));
+      core_reset_after_strobe(offset);
+      wait_cycles(10);
+      rebuild_link(4'b1111, 0);
+    end
+
     // All resets together at their minimum lengths
     fork
       core_reset_pulse(24);
@@ -3688,12 +3971,27 @@ module pimc_tb;
     check_errors("after all resets");
   endtask
 
+  task automatic core_reset_after_strobe(input int offset);
+    int     n;
+    longint edge_index;
+    n = current_epoch();
+    edge_index = cycle + 2;
+    while (strobe_at(epoch_s[n], edge_index) <= 0)
+      edge_index++;
+    wait_until_cycle(edge_index + offset);
+    if (verbose)
+      $display("%0d: core reset %0d cycles after the strobe edge %0d", cycle, offset, edge_index);
+    core_reset_pulse(24);
+  endtask
+
   // After a core reset: settings, SYSREF and release again, with the
   // estimate enabled on the zero banks for a while before the sets return
   task automatic rebuild_link(input logic [3:0] estimates, input bit scramble);
     write_static_settings();
     if (scramble) begin
       write_register(ADDRESS_LINK_CTRL, 32'h0000_0004);
+      if (!scramble_model)
+        note_scramble_change(last_accepted, last_answered + 24);
       scramble_model = 1;
     end
     send_sysref(next_grid_edge(cycle + 30));
@@ -3783,6 +4081,24 @@ module pimc_tb;
       wait_cycles(8);
       check_coef_word(1, address);
     end
+
+    // Core reset from 2 to 20 cycles after a branch write was raised, on a
+    // coefficient word and on a TX delay line word. No TX sample is written
+    // meanwhile, so the line keeps the words.
+    for (int k = 0; k < 4; k++)
+      tx_source_on[k] = 0;
+    for (int delay = 2; delay <= 20; delay++) begin
+      address = 32 * 5 + delay;
+      branch_write_reset(delay % 4, OFFSET_COEF + 16'(4 * address), $sformatf("coefficient word %0d", address), delay,
+                         value);
+      coef_shadow[delay % 4][address] = value;
+      coef_known[delay % 4][address] = 1;
+      coef_either[delay % 4][address] = 0;
+      branch_write_reset((delay + 1) % 4, 16'(4 * (100 + 7 * delay)), $sformatf("TX delay line word %0d", 100 + 7 * delay),
+                         delay, value);
+    end
+    for (int k = 0; k < 4; k++)
+      tx_source_on[k] = 1;
     rebuild_link(4'b1111, 0);
 
     // Lane reset at every core cycle of a word crossing, four lanes at once
@@ -3877,6 +4193,50 @@ module pimc_tb;
   endtask
 
   longint last_lms_accepted;
+
+  // A branch word written over a known old value while a core reset starts
+  // a given number of cycles after awvalid and wvalid rise. A write that
+  // ends with SLVERR has no effect, one that changed the word ends with OKAY.
+  task automatic branch_write_reset(input int k, input logic [15:0] offset, input string what, input int delay,
+                                    output word_t value);
+    word_t  old_value;
+    word_t  new_value;
+    longint drive_edge;
+    longint accepted;
+    longint answered;
+    int     response;
+    wait_until_cycle(core_reset_rise + 10);
+    old_value = random32();
+    new_value = random32();
+    if (new_value == old_value)
+      new_value = ~old_value;
+    write_register(branch_address(k, offset), old_value, OKAY);
+    drive_edge = cycle + 4 + (cycle % 2);
+    fork
+      begin
+        direct_write_start(branch_address(k, offset), new_value, drive_edge, accepted);
+        direct_write_finish(response, answered);
+      end
+      begin
+        wait_until_cycle(drive_edge + delay);
+        core_reset_pulse(24);
+      end
+    join
+    wait_until_cycle(core_reset_rise + 10);
+    read_register(branch_address(k, offset), value, OKAY);
+    if (verbose)
+      $display("%0d: write of %h over %h to %s of branch %0d, core reset %0d cycles after awvalid: response %0d, reads %h",
+               cycle, new_value, old_value, what, k, delay, response, value);
+    if (response == OKAY && value != new_value)
+      fail($sformatf("%s of branch %0d reads %h after a write of %h over %h that ended with OKAY, core reset %0d cycles after awvalid (interface, AXI4-Lite behaviour)",
+                     what, k, value, new_value, old_value, delay));
+    else if (response == SLVERR && value != old_value)
+      fail($sformatf("%s of branch %0d reads %h after a write of %h over %h that ended with SLVERR, core reset %0d cycles after awvalid; the write must have no effect (interface, AXI4-Lite behaviour)",
+                     what, k, value, new_value, old_value, delay));
+    else if (response != OKAY && response != SLVERR)
+      fail($sformatf("write to %s of branch %0d answered %0d with a core reset %0d cycles after awvalid (interface, AXI4-Lite behaviour)",
+                     what, k, response, delay));
+  endtask
 
   task automatic wait_lmfc_position(input int position);
     int n;
@@ -4746,6 +5106,205 @@ module pimc_tb;
     expect_register(ADDRESS_IRQ_ENABLE, 32'h0001_0F0F, 32'hFFFF_FFFF, "IRQ_ENABLE after a core reset");
   endtask
 
+  // Scrambling switched on a few cycles before a release strobe: at the first
+  // bring-up and after LINK_CTRL was cleared, after a core reset, and with
+  // link_enable written about 12 cycles after scramble
+  int scramble_bring_up [4] = '{8, 20, 32, 44};
+  int scramble_after_reset [7] = '{6, 12, 18, 26, 35, 45, 55};
+  int scramble_split [4] = '{18, 24, 32, 40};
+
+  task automatic test_scramble();
+    logic [4:0] arrival [4];
+    lane_scramble = 1;
+    common_start(1);
+    write_static_settings();
+    set_irq_enable(32'h8001FFFF);
+    send_sysref(next_grid_edge(cycle + 30));
+    wait_lanes_aligned(4'b1111, 4000);
+    check_link_status("lanes aligned with scrambling off");
+    measure_arrival(arrival, 4'b1111);
+    rbd_chosen = choose_rbd(arrival, 4'b1111);
+    check_rbd_rule(arrival, 4'b1111, rbd_chosen);
+
+    foreach (scramble_bring_up[m]) begin
+      if (m > 0) begin
+        set_link(0, rbd_chosen, 0, 0);
+        wait_cycles(2 * MULTIFRAME_CYCLES);
+      end
+      scramble_release(scramble_bring_up[m], 0);
+    end
+    check_errors("after the bring-ups");
+
+    foreach (scramble_after_reset[m]) begin
+      scramble_core_reset();
+      scramble_release(scramble_after_reset[m], 0);
+    end
+    foreach (scramble_split[m]) begin
+      scramble_core_reset();
+      scramble_release(scramble_split[m], 1);
+    end
+    check_link_status("end of the scrambling changes");
+    check_errors("end of the scrambling changes");
+    $display("%0d lane states read while a realignment was due", unaligned_checked);
+  endtask
+
+  // Core reset that leaves the lanes in the data state, then SYSREF on the
+  // transmitters' multiframe phase. The reset starts at a strobe edge, which
+  // clears the sample of that strobe before it reaches the output registers.
+  task automatic scramble_core_reset();
+    core_reset_after_strobe(0);
+    wait_cycles(8);
+    send_sysref(next_grid_edge(cycle + 30));
+  endtask
+
+  // LINK_CTRL with link_enable, scramble and RBD in one write, or scramble
+  // first and link_enable 12 cycles later, the first handshake a given
+  // number of cycles before a release strobe R. The branches take the release
+  // at R only from a multiframe start written under the new setting, or else
+  // at the next one.
+  task automatic scramble_release(input int distance, input bit split);
+    int     n;
+    longint multiframe;
+    longint release_at;
+    longint drive_edge;
+    longint first_accepted;
+    longint accepted;
+    longint since [4];
+    word_t  value;
+    string  taken;
+    n = current_epoch();
+    multiframe = floor_div(cycle - epoch_s[n], MULTIFRAME_CYCLES);
+    do begin
+      release_at = release_edge(n, multiframe, rbd_chosen);
+      multiframe++;
+    end while (release_at - distance - 6 <= cycle + 4 || release_at <= epoch_s[n] + 4
+               || (core_reset_rise != NEVER && release_at < core_reset_rise + 200));
+    drive_edge = release_at - distance - 4;
+    if (drive_edge % 2 != 0)
+      drive_edge--;
+    value = {19'd0, 5'(rbd_chosen), 5'd0, 1'b1, 1'b0, 1'b1};
+    if (split) begin
+      link_ctrl_direct(value & ~32'h1, drive_edge, first_accepted);
+      link_ctrl_direct(value, first_accepted + 8, accepted);
+    end else begin
+      link_ctrl_direct(value, drive_edge, first_accepted);
+      accepted = first_accepted;
+    end
+
+    // Every lane drops its alignment until a multiframe start under the new
+    // setting
+    wait_until_cycle(first_accepted + 44);
+    for (int k = 0; k < 4; k++)
+      since[k] = first_accepted + 6;
+    check_unaligned(4'b1111, since, "after scrambling was switched on");
+
+    wait_until_cycle(release_at + MULTIFRAME_CYCLES + 8);
+    wait_released(4'b1111, 400);
+    taken = "";
+    for (int k = 0; k < 4; k++) begin
+      if (branch_release_edge[k] == release_at)
+        taken = {taken, " R"};
+      else if (branch_release_edge[k] == release_at + MULTIFRAME_CYCLES)
+        taken = {taken, " R+144"};
+      else
+        taken = {taken, " later"};
+    end
+    $display("scramble written %0d cycles and link_enable %0d cycles before the release strobe R at edge %0d: branches released at%s",
+             release_at - first_accepted, release_at - accepted, release_at, taken);
+    wait_cycles(2 * MULTIFRAME_CYCLES);
+  endtask
+
+  // Strobes stopped by SYSREF edges two or three cycles apart while the
+  // branches stay released, and resumed around the cycle at which a lane
+  // finds its buffer full, at offsets over more than a lane period
+  int overflow_offsets [12] = '{-2, -1, 0, 1, -3, -4, -5, -6, -7, -8, -9, -10};
+
+  task automatic test_overflow();
+    lane_edges_apart = 1;
+    common_start(1);
+    bring_up(4'b0000, 0, 0);
+    wait_cycles(300);
+    foreach (overflow_offsets[m])
+      overflow_trial(m % 4, overflow_offsets[m]);
+    check_link_status("end of the overflows");
+    check_errors("end of the overflows");
+    $display("%0d lane states read while a realignment was due", unaligned_checked);
+  endtask
+
+  task automatic overflow_trial(input int target, input int offset);
+    int     n;
+    int     carried;
+    longint last_strobe;
+    longint first_edge;
+    longint last_edge;
+    longint read_next;
+    longint full_edge;
+    longint since [4];
+    logic [3:0] overflowed;
+
+    // A late release strobe, so that the link is cleared before the new
+    // alignment brings one
+    set_link(1, 31, 0, 1);
+    watch_buffers(1);
+    wait_cycles(30);
+
+    // The burst starts one cycle after a strobe, and the target lane finds
+    // its buffer full at the core edge full_edge if no strobe reads again
+    n = current_epoch();
+    last_strobe = cycle + 4;
+    while (strobe_at(epoch_s[n], last_strobe) <= 0)
+      last_strobe++;
+    first_edge = last_strobe + 1;
+    read_next = strobe_at(epoch_s[n], last_strobe) + epoch_shift(n) - branch_delta[target] + 1;
+    full_edge = edge_after(lane_edge_time(target, lane_base[target] + 2 + read_next + 16));
+    last_edge = full_edge + offset - 4;
+    if (last_edge < first_edge + 2)
+      last_edge = first_edge + 2;
+    sysref_burst.delete();
+    for (longint e = first_edge; e <= last_edge; e += ((last_edge - e) % 2 == 1) ? 3 : 2)
+      sysref_burst.push_back(e);
+
+    // One alignment from the last edge, counting on from the last strobe
+    carried = epoch_count;
+    epoch_s[carried] = last_edge;
+    epoch_end[carried] = NEVER;
+    epoch_carry[carried] = strobe_at(epoch_s[n], last_strobe) + epoch_shift(n);
+    epoch_carried[carried] = 1;
+    epoch_end[n] = first_edge;
+    epoch_count++;
+    lmfc_change = last_edge;
+    expect_error(16, first_edge + 12);
+    wait_until_cycle(last_edge + 4);
+    $display("overflow trial on lane %0d: strobes stopped from edge %0d to %0d, resumed %0d cycles from the edge after the predicted overflow at %0d",
+             target, first_edge, last_edge, last_edge + 4 - full_edge, full_edge);
+
+    // Lanes that overflowed show themselves unaligned until a later
+    // multiframe start
+    wait_until_cycle(((full_edge > last_edge) ? full_edge : last_edge) + 16);
+    overflowed = '0;
+    for (int k = 0; k < 4; k++) begin
+      overflowed[k] = buffer_full_edge[k] >= 0 && buffer_full_edge[k] + 12 <= cycle;
+      since[k] = buffer_full_edge[k] - 1;
+    end
+    if (overflowed != 0)
+      check_unaligned(overflowed, since, "after an overflow");
+    if (buffer_full_edge[target] < 0)
+      $display("lane %0d did not overflow", target);
+    else
+      $display("lane %0d overflowed, edge %0d", target, buffer_full_edge[target]);
+
+    // Link restart on the transmitters' multiframe phase
+    set_link(0, 31, 0, 1);
+    wait_cycles(40);
+    watch_buffers(0);
+    send_sysref(next_boundary(cycle + 30));
+    set_link(1, rbd_chosen, 0, 0);
+    wait_released(4'b1111, 800);
+    wait_cycles(2 * MULTIFRAME_CYCLES);
+    check_errors("after an overflow");
+    clear_errors(17'h1FFFF);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -4774,6 +5333,8 @@ module pimc_tb;
   initial begin #1; if (test_name == "txphase") begin test_txphase(); test_finished = 1; end end
   initial begin #1; if (test_name == "lane") begin test_lane(); test_finished = 1; end end
   initial begin #1; if (test_name == "registers") begin test_registers(); test_finished = 1; end end
+  initial begin #1; if (test_name == "scramble") begin test_scramble(); test_finished = 1; end end
+  initial begin #1; if (test_name == "overflow") begin test_overflow(); test_finished = 1; end end
 
   initial begin : main
     if (!$value$plusargs("test=%s", test_name))
@@ -4800,6 +5361,8 @@ module pimc_tb;
       "txphase":     watchdog_cycles = 40000;
       "lane":        watchdog_cycles = 40000;
       "registers":   watchdog_cycles = 30000;
+      "scramble":    watchdog_cycles = 40000;
+      "overflow":    watchdog_cycles = 40000;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $error("unknown test");
