@@ -57,9 +57,9 @@ set_output_delay {*}$core_arrival -min 0.0 $column_outputs
 
 # mem_ack decides in the same cycle which branch the top's LMS updater and
 # register bridge take their answer from, through about 4 ns of the top's
-# logic, so the branch keeps it to 2 ns after the clock: the reset gate in
-# front of it sits on the reset synchronizer's output, and with the common
-# 3.0 ns budget it left the branch 4.74 ns after the clock at the pin.
+# logic, so the branch keeps it to 2 ns after the clock. It leaves from the
+# answer registers through one gate, with no reset gate on the reset
+# synchronizer's output in front of it.
 set_output_delay {*}$core_arrival -max 5.0 [get_ports mem_ack]
 set_output_delay {*}$core_arrival -min 0.0 [get_ports mem_ack]
 

@@ -332,7 +332,7 @@ or capture competes. The branch registers the request at its pins and the
 answer before them, so these bounds include one cycle for each.
 
 A core reset ends a pending request, and the top drops ``mem_req`` at its own
-core reset. From the second core edge after ``core_rst_n`` falls, the branch
+core reset. From the third core edge after ``core_rst_n`` falls, the branch
 acknowledges only an SRAM write that it had registered before its reset took
 effect. That write lands, and its acknowledge comes at most three cycles
 after the branch's reset, so the top answers the AXI write with OKAY.

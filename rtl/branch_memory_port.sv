@@ -158,8 +158,9 @@ module branch_memory_port (
   end
 
   // Answer registers
-  // The acknowledge register is synchronously reset, and the gate by reset_n
-  // also covers the first cycle of a reset, before it has cleared.
+  // mem_ack comes straight from its registers, without a reset gate, since
+  // the top decides with it in the same cycle. In the first cycle of a reset
+  // it may still carry the answer to a request from before the reset.
   logic        answer_ack;
   logic [31:0] answer_data;
 
@@ -189,7 +190,7 @@ module branch_memory_port (
                    ({32{register_read}} & register_value);
   end
 
-  assign mem_ack = (reset_n && answer_ack) || written_ack;
+  assign mem_ack = answer_ack || written_ack;
   assign mem_rdata = answer_data;
 
 endmodule
