@@ -331,11 +331,9 @@ proc balance_clock_gates {gate_master delay_buffer target late_window early_wind
       set clocks [get_property $driver_pin clocks]
       if {[llength $clocks] != 1} continue
       set clock [get_name [lindex $clocks 0]]
-      # Taps: nets of the tree builder's buffers, not the leaves, not the
-      # nets that this balance made, and not the tree builder's delay chains,
-      # whose loads sit at their ends and come later with every load added
-      if {[string match sg13g2_buf_* [$driver_master getName]] && ![string match *_delay_net_* [$net getName]] &&
-          ![string match delaynet_* [$net getName]]} {
+      # Taps: nets of the tree builder's buffers, not the leaves, and not
+      # the nets that this balance made
+      if {[string match sg13g2_buf_* [$driver_master getName]] && ![string match *_delay_net_* [$net getName]]} {
         lassign [$driver getAvgXY] found x y
         set added [expr {[dict exists $tap_added [$net getName]] ? [dict get $tap_added [$net getName]] : 0}]
         dict lappend taps $clock [list $net [get_property $driver_pin arrival_max_rise] $x $y [llength $loads] $added]
