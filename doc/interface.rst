@@ -163,7 +163,8 @@ Top registers
    * - 0x0018
      - ``ARRIVAL``
      - RO
-     - lane k occupancy at the last LMFC boundary in bits 8k+4:8k
+     - lane k occupancy at the last LMFC boundary in bits 8k+4:8k, 0 for a
+       lane that was not aligned then
    * - 0x001C
      - ``TX_CTRL``
      - RW
@@ -303,7 +304,8 @@ All ports other than the lane and scan ports are on ``core_clk``.
    * - ``stat_aligned``
      - lane aligned, as ``LINK_STATUS`` bits 3:0, synchronized
    * - ``stat_occupancy[4:0]``
-     - synchronized write pointer minus the multiframe-start pointer q
+     - synchronized write pointer minus the multiframe-start pointer q, 0
+       while the lane is not aligned
    * - ``stat_released``
      - branch is released
    * - ``stat_lane_late``, ``stat_overflow``, ``stat_underflow``,

@@ -56,3 +56,7 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,comm
 2026-12-26-clock-balance-trials,2026-12-26,pimc_branch,signoff,0.146,0.000,0.023,0,0,664141,39799,6736a00,T5 branch (T4's layout): make signoff without record; SIGNOFF OPEN on the power goal (42.181 mW)
 2026-12-26-clock-balance-trials,2026-12-26,pimc_top,signoff,0.111,0.000,0.040,0,0,273684,18275,6736a00,T5: on T4's branch; setup and port skew met; power 179.778 mW; flat setup +0.111 and core skew 0.901 ns slow (missed); strict antenna no marker
 2026-12-26-clock-balance-trials,2026-12-26,pimc_branch,signoff,0.144,0.000,0.029,-,-,-,-,6736a00-dirty,T6: leaf buffers sized to their load (30 and 60 fF) before the balance; power slack clocks electrical run; power 41.385 mW; not committed
+2026-12-27-port-faults,2026-12-27,pimc_branch,signoff,-0.251,-,-,-,-,-,-,1b52270,A: mends with the first mem_ack form; branch sign-off FAIL on slack (mem_ack output -0.251 ns; TX SRAM read to reference -0.170 ns); stopped
+2026-12-27-port-faults,2026-12-27,pimc_branch,signoff,0.213,0.000,0.021,0,0,661118,39535,eeb9617,C1: mem_ack from its registers and the balance off the delay chains; SIGNOFF OPEN on the power goal (42.516 mW); the top stopped in 13_shift_hold's detailed route
+2026-12-27-port-faults,2026-12-27,pimc_branch,signoff,0.073,0.000,0.028,0,0,661024,39509,6978420,C2: make signoff RECORD=1; SIGNOFF OPEN on the power goal (42.657 mW)
+2026-12-27-port-faults,2026-12-27,pimc_top,signoff,0.017,0.000,0.053,0,0,275613,18529,6978420,C2: SIGNOFF OPEN on the power goal (181.772 mW) and the branch's verdict; all 12 steps passed; flat setup +0.017 ns and core skew 0.592 ns at slow; strict antenna no marker

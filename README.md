@@ -9,7 +9,7 @@ hardened branch `pimc_branch` placed four times inside the hardened top
 `pimc_top`, with twelve SRAM macros in all. RTL is SystemVerilog; the flow is
 our own Yosys and OpenROAD Tcl, one script a stage, driven by make.
 
-![Routed layout of trial T5 (flow of 6736a00), cells coloured by unit: four branch strips with their SRAMs along the north edge of each, the top's column to the east, the PLL keep-out at the north-east corner](doc/images/pimc_units.png)
+![Routed layout of the run of 6978420, cells coloured by unit: four branch strips with their SRAMs along the north edge of each, the top's column to the east, the PLL keep-out at the north-east corner](doc/images/pimc_units.png)
 
 ## Status
 
@@ -21,115 +21,123 @@ both levels, and `make handoff` wrote the views (run record "Release 1.1:
 clock edges at the branch pins, antenna margin, one-piece sign-off").
 Release 1.1 stays buildable from its commit.
 
-The power work after it was run as release 1.2 at commit 405de77, in the
-same way, and is not signed off (run record "Release 1.2: clock gating at
-the sample cadence, trees sized for their load, a hand-off that stands
-alone"): the top failed setup (-1.796 ns) and port register skew, flat
-timing read a core skew of 1.398 ns, the strict antenna reading marked
-four gates, and both power goals were missed.
+The power work after it (release 1.2's run at 405de77, then the clock-gate
+balance and the top's ECO order of 5c4114c to 6736a00, run records
+"Release 1.2: clock gating at the sample cadence, trees sized for their
+load, a hand-off that stands alone" and "Clock balance and ECO order:
+trial runs after release 1.2's run") brought the branch from 50.8 to about
+42 mW and is not released. It is deferred while four faults at the ports
+are mended.
 
-Commits 5c4114c to 6736a00 address those at their causes: clock gates
-balanced against the ungated registers after the tree, the branches'
-clock pins aligned to the top's registers from a mean latency that the
-branch's view stage writes, the top's ECO order (shift pass at 0.1 ns, two
-functional passes, a last shift pass; rebuffer series taken out), a diode
-per gate on nets that a branch drives, and branch views at the clock edge
-that the top delivers. Their trial runs are in the run record "Clock
-balance and ECO order: trial runs after release 1.2's run". The main
-branch's design is that of trial T5, whose flow, constraints and RTL are
-those of 6736a00 and which starts from the release run's branch placement
-(the stages before the tree are unchanged since 405de77). `make signoff`
-(without RECORD) on T5's build read: `pimc_branch` SIGNOFF OPEN, 29
-checks passed, only its power goal open (42.181 mW against 40.0);
-`pimc_top` setup +0.111 ns and port skew 0.175 ns, both met, with its
-power goal (179.778 mW against 175) and the branch's verdict open, and
-failing only on two `signoff/pending` rows that no longer fail (removed
-since) and on the record, whose figures are still those of 405de77. Flat
-timing met setup and hold at both corners but read a core skew of 0.901
-ns at slow against 0.8: the branch's SRAM clocks come last, at the end of
-the tree builder's delay chains, which the moved gates loaded further.
-The kit's antenna deck read strictly found no marker on T5's chip GDS,
-and scan shift, the four-state reset, the restart tables, the floorplan
-and TopMetal2 checks passed. No release run has been made of these commits; `runs/signoff.csv`
-still holds the figures of 405de77's run. CI (`.ci/run` with an empty
-HOME) passed in a clean clone of 71e63b9 (7 passed, 0 failed, in 13 min
-17 s). The RTL is frozen
-at commit b7947c8: from there on an RTL change needs a reason from a
-report, a review or a failing test, and the power work's changes give
-theirs.
+Those four faults of d110182 are mended at their causes, each with a bench
+test that fails on the commit before its mend and passes on it (run record
+"Port faults: scrambling change, branch write at a core reset, output hold,
+full buffer"): a change of `LINK_CTRL.scramble` now counts as a new
+alignment and holds the release until the lane shows the new setting
+(a9852a7); the elastic buffer stores nothing at a full buffer (97559e1); a
+branch write caught by a core reset ends with OKAY exactly when its SRAM
+took it (3f04508, with `mem_ack` straight from its registers in 6978420);
+rxout data loads only with the valid beside it (fec4a3a). The bench
+(34ea623) has twelve runs. The specifications state the mended behaviour
+and settle fifteen open cases (1b52270). Commit ca7a4fa takes back a flow
+change (eeb9617) whose run did not finish, so the tree at ca7a4fa is that
+of 6978420. The RTL has been frozen since b7947c8: an RTL change needs a
+reason from a report, a review or a failing test, and each mend gives its
+failing test, and 6978420 its sign-off report.
 
-| Target | Bound | Release 1.1, 720ea3c | Run of 405de77 | Trial T5 (6736a00) | Source |
+The figures below for the current design come from run C2 of that record,
+at commit 6978420 and 8 threads in a clone of its own. Its branch stages
+up to detailed placement came from run C1 of the same inputs, and a first
+`make signoff` built the branch from the tree on before it was stopped;
+`make signoff RECORD=1` then went on from those stages, signed off both
+levels with `--record` and ran the own checks, and ended with 12 steps
+passed and none failed in 89 minutes. `pimc_branch` read SIGNOFF OPEN, 28
+checks passed, with only its power goal open (42.657 mW against 40.0);
+`pimc_top` read SIGNOFF OPEN, 28 checks passed, with its power goal
+(181.772 mW against 175) and the branch's verdict open. Both levels met
+setup, hold, clocks, DRC, LVS, IR drop and electrical limits, and the
+bench passed all twelve runs on the RTL and on both levels' synthesized
+and final netlists. Every one of the project's own checks passed: flat
+timing (core skew 0.592 ns at slow against 0.8), scan shift, the
+four-state reset, the restart tables, the floorplan, TopMetal2 spacing and
+the strict antenna reading. The ECO passes are stages of the flow
+(`flow/eco.tcl`, run by `make`) and need no patch of their own, so nothing
+of the earlier layouts is kept outside the build. CI (`.ci/run` with an
+empty HOME) CIRESULT.
+
+| Target | Bound | Release 1.1, 720ea3c | Trial T5 (6736a00) | Run of 6978420 | Source |
 |---|---|---|---|---|---|
-| Verdict, branch | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 | OPEN, 28 passed, power goal open; `--release` FAIL, 29 passed, only the power goal | OPEN, 29 passed, power goal open (`make signoff` without record) | sign-off `pimc_branch` |
-| Verdict, top | SIGNOFF PASS | PASS, 30 checks; `--release` PASS, 31 | FAIL on slack and clocks, power goal open; `--release` FAIL, 27 passed (slack, clocks, goals, levels) | FAIL only on two pending rows that no longer fail and on the record; power goal and levels open | sign-off `pimc_top` |
-| Power on the workload, branch (goal in `signoff/pimc_branch.toml`) | at most 40.0 mW | 50.793 mW | 41.891 mW (flip-flops 18.07, clock tree 8.08, clock gates 0.46, logic 14.31, SRAMs 0.97) | 42.181 mW (clock tree and gates 8.84, flip-flops 18.07, logic 14.30, SRAMs 0.97) | sign-off `pimc_branch`, `make power-report` |
-| Power on the workload, whole block (goal in `signoff/pimc_top.toml`) | at most 175 mW | 219.653 mW (top's own 16.481) | 178.707 mW (top's own 11.142) | 179.778 mW (top's own 11.055) | sign-off `pimc_top`, `make power-report` |
+| Verdict, branch | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 | OPEN, 29 passed, power goal open (`make signoff` without record) | OPEN, 28 passed, only the power goal open (`make signoff RECORD=1`) | sign-off `pimc_branch` |
+| Verdict, top | SIGNOFF PASS | PASS, 30 checks; `--release` PASS, 31 | FAIL only on two pending rows that no longer fail and on the record; power goal and levels open | OPEN, 28 passed; open: the power goal and the branch's verdict (levels) | sign-off `pimc_top` |
+| Power on the workload, branch (goal in `signoff/pimc_branch.toml`) | at most 40.0 mW | 50.793 mW | 42.181 mW (clock tree and gates 8.84, flip-flops 18.07, logic 14.30, SRAMs 0.97) | 42.657 mW (sequential 18.11, clock 9.31, combinational 14.27, SRAMs 0.97) | sign-off `pimc_branch`, `make power-report` |
+| Power on the workload, whole block (goal in `signoff/pimc_top.toml`) | at most 175 mW | 219.653 mW (top's own 16.481) | 179.778 mW (top's own 11.055) | 181.772 mW (top's own 11.144) | sign-off `pimc_top`, `make power-report` |
 | Die area, top (locked goal) | at most 7,845,400 um2, 3:2 | 3430.56 x 2286.90 um, 7,845,348 um2 | the same | the same | sign-off `pimc_top` |
 | Die area, branch (locked goal) | at most 1,516,100 um2 | 2804.64 x 540.54 um, 1,516,020 um2 | the same | the same | sign-off `pimc_branch` |
-| Core clock, setup at slow with OCV, branch | 7.2338 ns, slack >= 0 | +0.196 ns | +0.167 ns | +0.146 ns | sign-off `pimc_branch` |
-| Core clock, setup at slow with OCV, top | 7.2338 ns, slack >= 0 | +0.126 ns | -1.796 ns | +0.111 ns | sign-off `pimc_top` |
-| Hold, every mode and corner, branch | slack >= 0 | +0.046 ns (fast) | +0.030 ns (fast) | +0.023 ns (fast) | sign-off `pimc_branch` |
-| Hold, every mode and corner, top | slack >= 0 | +0.055 ns func, +0.116 ns shift (fast) | +0.089 ns func, +0.149 ns shift (fast) | +0.040 ns func, +0.082 ns shift (fast) | sign-off `pimc_top` |
-| Port register skew, top, core_clk | 0.5 ns | 0.184 ns | 0.704 ns | 0.175 ns | sign-off `pimc_top` |
+| Core clock, setup at slow with OCV, branch | 7.2338 ns, slack >= 0 | +0.196 ns | +0.146 ns | +0.073 ns | sign-off `pimc_branch` |
+| Core clock, setup at slow with OCV, top | 7.2338 ns, slack >= 0 | +0.126 ns | +0.111 ns | +0.017 ns | sign-off `pimc_top` |
+| Hold, every mode and corner, branch | slack >= 0 | +0.046 ns (fast) | +0.023 ns (fast) | +0.028 ns (fast) | sign-off `pimc_branch` |
+| Hold, every mode and corner, top | slack >= 0 | +0.055 ns func, +0.116 ns shift (fast) | +0.040 ns func, +0.082 ns shift (fast) | +0.053 ns func, +0.080 ns shift (fast) | sign-off `pimc_top` |
+| Port register skew, top, core_clk | 0.5 ns | 0.184 ns | 0.175 ns | 0.171 ns | sign-off `pimc_top` |
 | Electrical limits, both levels | the kit's | no pin over | no pin over | no pin over | sign-off runs |
-| Flat timing across both levels | slack >= 0 | setup +0.130 ns slow; hold +0.046 ns fast | setup -1.796 ns slow (three clock pairs miss); hold +0.033 ns fast | setup +0.111 ns slow; hold +0.027 ns fast | `scripts/flat_timing` |
-| Core clock insertion and skew, flat | 5.1 ns, 0.8 ns | 3.612 and 1.575 ns; skew 0.507 and 0.249 ns (slow, fast) | 4.436 and 1.925 ns; skew 1.398 and 0.643 ns | 4.607 and 1.906 ns; skew 0.901 and 0.329 ns | `scripts/flat_timing` |
-| Lane clock insertion and skew, flat | 4.6 ns, 0.5 ns | 1.29 to 1.87 ns slow; skew at most 0.113 ns | 1.34 to 1.94 ns slow; skew at most 0.187 ns | 1.36 to 1.84 ns slow; skew at most 0.275 ns | `scripts/flat_timing` |
-| Branch tree's share of the core insertion | 2.3 ns | 2.004 ns mean register arrival at slow | 2.181 ns | 2.183 ns | sign-off `pimc_branch` |
-| Gray pointer buses, each of 8 at slow and fast | spread 1.5 ns, bit 5.0 ns | worst spread 0.155 ns, worst bit 0.526 ns | worst spread 0.131 ns, worst bit 0.506 ns | worst spread 0.169 ns, worst bit 0.544 ns | `scripts/flat_timing` |
-| Static IR drop, branch and top | 1.5% each | 0.051% and 0.100% | 0.043% and 0.077% | 0.044% and 0.085% | sign-off runs |
+| Flat timing across both levels | slack >= 0 | setup +0.130 ns slow; hold +0.046 ns fast | setup +0.111 ns slow; hold +0.027 ns fast | setup +0.017 ns slow; hold +0.028 ns fast | `scripts/flat_timing` |
+| Core clock insertion and skew, flat | 5.1 ns, 0.8 ns | 3.612 and 1.575 ns; skew 0.507 and 0.249 ns (slow, fast) | 4.607 and 1.906 ns; skew 0.901 and 0.329 ns | 4.352 and 1.881 ns; skew 0.592 and 0.316 ns | `scripts/flat_timing` |
+| Lane clock insertion and skew, flat | 4.6 ns, 0.5 ns | 1.29 to 1.87 ns slow; skew at most 0.113 ns | 1.36 to 1.84 ns slow; skew at most 0.275 ns | 1.27 to 1.92 ns slow; skew at most 0.396 ns | `scripts/flat_timing` |
+| Branch tree's share of the core insertion | 2.3 ns | 2.004 ns mean register arrival at slow | 2.183 ns | 2.289 ns | sign-off `pimc_branch` |
+| Gray pointer buses, each of 8 at slow and fast | spread 1.5 ns, bit 5.0 ns | worst spread 0.155 ns, worst bit 0.526 ns | worst spread 0.169 ns, worst bit 0.544 ns | worst spread 0.126 ns, worst bit 0.485 ns | `scripts/flat_timing` |
+| Static IR drop, branch and top | 1.5% each | 0.051% and 0.100% | 0.044% and 0.085% | 0.041% and 0.072% | sign-off runs |
 | DRC, both levels (main and extra rules) | no marker | 0 | 0 | 0 | sign-off runs |
 | LVS | every pin on its net | both pass | both pass | both pass | sign-off runs |
-| Antennas, kit's deck read strictly on the chip's GDS | no marker | no marker | 40 markers at four gates, up to 613.4 | no marker | `scripts/antenna_strict` |
+| Antennas, kit's deck read strictly on the chip's GDS | no marker | no marker | no marker | no marker | `scripts/antenna_strict` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | widest 4.000 um, does not apply | the same | the same | `scripts/tm2_spacing.py` |
 | Sample interval | at most 4 cycles | 4 | 4 | 4 | bench `workload`, sign-off runs |
 | Release to corrected output | at most 6 cycles | 5 | 5 | 5 | bench `workload`, sign-off runs |
 | Latency spread over link restarts | at most 1 cycle | 0.100 cycles over 18 starts in 9 sets | the same | the same | bench `restarts`, sign-off runs |
-| The same, per restart, RTL and final netlists | at most 1 cycle; release to output at most 6 | PASS at seed 2, spread 0.100, release to output 5 | PASS, tables row for row those of release 1.1 | PASS at seed 2, spread 0.100 on RTL and netlists | `scripts/restarts` |
-| Partition utilization at the start | 52% | 52.0%; 58.5% routed | 51.6%; 57.3% routed | 57.5% routed | floorplan check |
+| The same, per restart, RTL and final netlists | at most 1 cycle; release to output at most 6 | PASS at seed 2, spread 0.100, release to output 5 | PASS at seed 2, spread 0.100 on RTL and netlists | PASS at seed 2, spread 0.100 on RTL and netlists | `scripts/restarts` |
+| Partition utilization at the start | 52% | 52.0%; 58.5% routed | 57.5% routed | 51.5%; 57.3% routed | floorplan check |
 | Outline, keep-out, channels | 3:2, 450 um keep-out, 30 um | all met, channels 26.46 um | all met | all met | floorplan check |
-| Branch size | about 18,000 cells (plan estimate) | 33,131 synthesized at K = 3, 40,641 placed | 32,173 synthesized, 39,515 placed | 32,173 synthesized, 39,799 placed | sign-off `pimc_branch` |
-| Whole block size | about 83,000 cells (plan estimate) | 181,162 placed | 179,009 placed (4 x 39,515 + 20,949) | 177,471 placed (4 x 39,799 + 18,275) | sign-off `pimc_top` |
+| Branch size | about 18,000 cells (plan estimate) | 33,131 synthesized at K = 3, 40,641 placed | 32,173 synthesized, 39,799 placed | 31,960 synthesized, 39,509 placed | sign-off `pimc_branch` |
+| Whole block size | about 83,000 cells (plan estimate) | 181,162 placed | 177,471 placed (4 x 39,799 + 18,275) | 176,565 placed (4 x 39,509 + 18,529) | sign-off `pimc_top` |
 | Scan shift through all 28 chains | passes | PASS, 122 items | PASS, 122 items | PASS, 122 items | `scripts/scan_shift` |
 | Control outputs known after the minimum resets, four-state | passes | PASS, 176 items | PASS, 176 items | PASS, 176 items | `scripts/reset_x` |
-| Hand-off checks (`make handoff`) | pass | none then | standalone SDC within 1 ps of sign-off, top's model within 1 ps of its netlist, abstracts unchanged; FAIL on the branch clock pins' edge, up to 0.097 ns at slow against the views' 0.08 ns | not run | `scripts/handoff.sh` |
+| Bench on the RTL and on the synthesized and final netlists of both levels | every run passes | ten runs pass | ten runs pass | twelve runs pass; RTL simulation 23.5 s | sign-off bench and gatesim |
+| Coverage and mutants, branch and top | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | at or over the bars | the same | branch 99.7% and 99.3%, 26 of 30 and 18 of 20; top 98.6% and 97.8%, 29 of 30 and 14 of 20 | sign-off coverage and mutants |
+| Hand-off checks (`make handoff`) | pass | none then | not run | not run | `scripts/handoff.sh` |
 
 The branch size estimate left out the multipliers' pipeline registers and
 the canceller's queue, and is corrected in the design specification (Size).
 
 What is closed: the specification, interface and design review; the
-reference model; the RTL of every unit at K = 3; the bench, all ten runs
-passing on the RTL and on the synthesized and final netlists of both
-levels; coverage and mutants (both levels at or over their bars); release
-1.1, signed off with `--release`, and its views; the power breakdown of
-both levels by unit and kind (`make power-report`); clock gates at the
-sample cadence behind the `clock_gate` wrapper with their test enable on
-`scan_en`; the SRAMs selected only when accessed; the core reset copied
-at each top unit; the ECO timing on an extraction of the netlist that it
-repairs; standalone hand-off SDCs and the four hand-off checks. In trial
-T5 of 6736a00: the top's setup and port register skew, flat setup and
-hold, and the strict antenna reading.
+reference model; the RTL of every unit at K = 3, with the four port faults
+of d110182 mended, each with a test that failed before its mend; the
+bench, twelve runs, passing on the RTL and on the synthesized and final
+netlists of both levels; coverage and mutants at both levels at or over
+their bars; release 1.1, signed off with `--release`, and its views; the
+power breakdown by unit and kind (`make power-report`); clock gates at the
+sample cadence; the core reset copied at each top unit; the ECO timing on
+an extraction of the netlist that it repairs; standalone hand-off SDCs and
+the four hand-off checks. In the run of 6978420: timing, clocks, DRC, LVS
+and IR drop at both levels, and every own check, flat timing's core skew
+among them.
 
-What is open, at 6736a00 (trial T5): the branch's power goal (42.181 mW
-against 40.0) and the block's (179.778 mW against 175); flat timing's
-core skew at slow (0.901 ns against 0.8; 0.757 ns in trial T3, whose
-branch moved its late gates only to nodes within 0.08 ns of what they
-needed). Each stands in `signoff/pending` with its cause. A release run
-of these commits, `--release` and `make handoff` (its clock-pin check now
-against views made at 0.11 ns at slow) have not been run. Next steps,
-each measured in the run record: keep the moved gates off the tree
-builder's delay chains and shorten a late SRAM's chain; size the clock
-leaves to their load (about 1.0 mW in a routed trial of 405de77's branch,
-and 0.80 mW in one of 6736a00's branch, trial T6, to 41.385 mW); gates on the enabled
-registers with a synchronous reset and enables on rarely changing
-registers (about 0.5 to 0.8 mW, estimated). The weaknesses of release
-1.1's record that still stand: the flow's fanout repair counts antenna
-diodes as loads, which the sign-off's electrical check does not; the
-top's ECO still loses about 0.1 ns from its estimate to the routed wires,
-so it repairs setup to a 0.15 ns margin; a functional ECO pass after the
-shift pass repairs without buffering where a stale global route stops
-the buffering (RSZ-0074, seen in three of four such passes); the restart
-run's netlist simulation has no SDF.
+What is open, at 6978420: the branch's power goal (42.657 mW against 40.0)
+and the block's (181.772 mW against 175), deferred with the rest of the
+power work; each stands in `signoff/pending` with its cause, and the
+branch's open goal keeps the top's level check open. Not run on 6978420:
+`signoff run --release`, `make handoff` and `make power-report`. The
+balance change kept off the tree builder's delay chains (eeb9617, taken
+back in ca7a4fa) was not judged, since its run stopped in the top's
+shift-mode ECO: the detailed router ran one guide-tiles worker for over an
+hour, at 14 GB, after the antenna pass's 47 diodes, and the flow has no
+time-out for that. The weaknesses of release 1.1's record that still
+stand: the flow's fanout repair counts antenna diodes as loads, which the
+sign-off's electrical check does not; the top's ECO still loses about 0.1
+ns from its estimate to the routed wires, so it repairs setup to a 0.15 ns
+margin, and the top's setup slack is only +0.017 ns; a functional ECO pass
+after the shift pass repairs without buffering where a stale global route
+stops the buffering (RSZ-0074, in one of two such passes here); the restart
+run's netlist simulation has no SDF. The bench's `lms` test fails at seed
+23 (not a seed of the bench's runs), on this RTL and on d110182's alike,
+for want of a directed capture at 180 degrees of NCO phase.
 
 ## Releases
 
@@ -190,9 +198,12 @@ FAIL, and `make signoff` ended with 9 steps passed and 3 failed
 (top-signoff, flat-timing, top-antenna-strict) in 143 minutes. On trial
 T5's build of 6736a00 (both levels already built), `make signoff` ended
 with 10 steps passed and 2 failed (top-signoff, on two pending rows since
-removed and on the record; flat-timing, on core skew) in about 50 minutes. `make
-power-report` then splits each level's power by unit and kind into
-`build/reports/`.
+removed and on the record; flat-timing, on core skew) in about 50
+minutes. In the run of 6978420, both levels read SIGNOFF OPEN on the power
+goals alone, and `make signoff RECORD=1` ended with 12 steps passed and
+none failed in 89 minutes (from the branch's sign-off on; the builds were
+partly made before). `make power-report` then splits each level's power by
+unit and kind into `build/reports/`.
 
 ## Layout of the repository
 
