@@ -2347,8 +2347,13 @@ module pimc_tb;
     core_reset_rise = cycle;
   endtask
 
-  task automatic cfg_reset_pulse(input int length);
-    #(random_real(0.5, 2.0 * period - 0.5));
+  // The pin falls at a random time in the next cfg cycle, or, with a lead
+  // of 0 or more, that many ns after the call.
+  task automatic cfg_reset_pulse(input int length, input real lead = -1.0);
+    if (lead >= 0.0)
+      #(lead);
+    else
+      #(random_real(0.5, 2.0 * period - 0.5));
     cfg_rst_n = 1'b0;
     cfg_reset_fall = cycle;
     cfg_reset_rise = NEVER;
@@ -4053,6 +4058,41 @@ module pimc_tb;
         coef_known[0][address] = 0;
       end
       check_coef_word(0, address);
+    end
+
+    // cfg reset at every cfg cycle of a coefficient read, from the drive
+    // point of arvalid to past its response. The pin falls in the first
+    // core cycle after a drive point, so that each offset reaches the
+    // registers at an edge of its own. A read that the reset cuts off leaves
+    // nothing behind it: the protocol monitor fails an rvalid that no
+    // accepted read asked for, and the next read of the word answers OKAY
+    // with the word.
+    for (int offset = 0; offset < 12; offset++) begin
+      address = 32 * 7 + 2 * offset;
+      fork
+        axi_read(branch_address(0, OFFSET_COEF + 16'(4 * address)), value, response, accepted, answered);
+        begin
+          cfg_drive_point();
+          repeat (offset)
+            cfg_drive_point();
+          cfg_reset_pulse(8, random_real(0.5, period - INPUT_DELAY - 0.5));
+        end
+      join
+      if (verbose)
+        $display("%0d: read of coefficient word %0d of branch 0, cfg reset at cfg cycle %0d: response %0d, accepted %0d, answered %0d",
+                 cycle, address, offset, response, accepted, answered);
+      if (response == OKAY) begin
+        if (coef_known[0][address] && !coef_either[0][address] && value != coef_shadow[0][address])
+          fail($sformatf("coefficient word %0d of branch 0 reads %h, expected %h, in a read answered before a cfg reset",
+                         address, value, coef_shadow[0][address]));
+      end else if (response != ABORTED) begin
+        fail($sformatf("read of coefficient word %0d of branch 0 answered %0d before a cfg reset (interface, AXI4-Lite behaviour)",
+                       address, response));
+      end
+      read_register(branch_address(0, OFFSET_COEF + 16'(4 * address)), value, OKAY);
+      if (coef_known[0][address] && !coef_either[0][address] && value != coef_shadow[0][address])
+        fail($sformatf("coefficient word %0d of branch 0 reads %h after a read cut off by a cfg reset, expected %h",
+                       address, value, coef_shadow[0][address]));
     end
     set_irq_enable(32'h8001FFFF);
 
