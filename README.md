@@ -38,7 +38,10 @@ alignment and holds the release until the lane shows the new setting
 branch write caught by a core reset ends with OKAY exactly when its SRAM
 took it (3f04508, with `mem_ack` straight from its registers in 6978420);
 rxout data loads only with the valid beside it (fec4a3a). The bench
-(34ea623) has twelve runs. The specifications state the mended behaviour
+(34ea623) has twelve runs; since c178f0d its `reset_sweep` run also cuts
+a branch read with a cfg reset at every cfg cycle of the read, which fails
+on a read channel whose queued read outlives a cfg reset (run record
+"Bench: a branch read cut by a cfg reset"). The specifications state the mended behaviour
 and settle fifteen open cases (1b52270). Commit ca7a4fa takes back a flow
 change (eeb9617) whose run did not finish, so the tree at ca7a4fa is that
 of 6978420. The RTL has been frozen since b7947c8: an RTL change needs a
@@ -51,7 +54,14 @@ up to detailed placement came from run C1 of the same inputs, and a first
 `make signoff` built the branch from the tree on before it was stopped;
 `make signoff RECORD=1` then went on from those stages, signed off both
 levels with `--record` and ran the own checks, and ended with 12 steps
-passed and none failed in 89 minutes. `pimc_branch` read SIGNOFF OPEN, 28
+passed and none failed in 89 minutes. A clean-checkout `make signoff RECORD=1` of
+c178f0d, whose RTL and flow are those of 6978420 (run R1 of the record
+"Bench: a branch read cut by a cfg reset", 8 threads, empty build folder),
+gave every figure below again, wrote `runs/signoff.csv` unchanged, passed
+the new bench on the RTL and on both levels' netlists, and ended with 12
+steps passed and none failed in 99 minutes; its clone lay outside the
+project's usual folder, so the sign-off's lock check read N/A there and
+each level counted 27 passed checks. `pimc_branch` read SIGNOFF OPEN, 28
 checks passed, with only its power goal open (42.657 mW against 40.0);
 `pimc_top` read SIGNOFF OPEN, 28 checks passed, with its power goal
 (181.772 mW against 175) and the branch's verdict open. Both levels met
@@ -100,7 +110,7 @@ minutes.
 | Whole block size | about 83,000 cells (plan estimate) | 181,162 placed | 177,471 placed (4 x 39,799 + 18,275) | 176,565 placed (4 x 39,509 + 18,529) | sign-off `pimc_top` |
 | Scan shift through all 28 chains | passes | PASS, 122 items | PASS, 122 items | PASS, 122 items | `scripts/scan_shift` |
 | Control outputs known after the minimum resets, four-state | passes | PASS, 176 items | PASS, 176 items | PASS, 176 items | `scripts/reset_x` |
-| Bench on the RTL and on the synthesized and final netlists of both levels | every run passes | ten runs pass | ten runs pass | twelve runs pass; RTL simulation 23.5 s | sign-off bench and gatesim |
+| Bench on the RTL and on the synthesized and final netlists of both levels | every run passes | ten runs pass | ten runs pass | twelve runs pass; RTL simulation 23.5 s; the bench of c178f0d passes the same in run R1 (14.951 s) | sign-off bench and gatesim |
 | Coverage and mutants, branch and top | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | at or over the bars | the same | branch 99.7% and 99.3%, 26 of 30 and 18 of 20; top 98.6% and 97.8%, 29 of 30 and 14 of 20 | sign-off coverage and mutants |
 | Hand-off checks (`make handoff`) | pass | none then | not run | not run | `scripts/handoff.sh` |
 
@@ -109,7 +119,8 @@ the canceller's queue, and is corrected in the design specification (Size).
 
 What is closed: the specification, interface and design review; the
 reference model; the RTL of every unit at K = 3, with the four port faults
-of d110182 mended, each with a test that failed before its mend; the
+of d110182 mended, each with a test that failed before its mend; a bench
+test of a branch read cut by a cfg reset at every cfg cycle; the
 bench, twelve runs, passing on the RTL and on the synthesized and final
 netlists of both levels; coverage and mutants at both levels at or over
 their bars; release 1.1, signed off with `--release`, and its views; the
@@ -120,11 +131,12 @@ the four hand-off checks. In the run of 6978420: timing, clocks, DRC, LVS
 and IR drop at both levels, and every own check, flat timing's core skew
 among them.
 
-What is open, at 6978420: the branch's power goal (42.657 mW against 40.0)
+What is open, at 6978420 and at c178f0d alike: the branch's power goal (42.657 mW against 40.0)
 and the block's (181.772 mW against 175), deferred with the rest of the
 power work; each stands in `signoff/pending` with its cause, and the
-branch's open goal keeps the top's level check open. Not run on 6978420:
-`signoff run --release`, `make handoff` and `make power-report`. The
+branch's open goal keeps the top's level check open. Not run on 6978420
+or c178f0d: `signoff run --release`, `make handoff` and `make
+power-report`. The
 balance change kept off the tree builder's delay chains (eeb9617, taken
 back in ca7a4fa) was not judged, since its run stopped in the top's
 shift-mode ECO: the detailed router ran one guide-tiles worker for over an
@@ -138,7 +150,14 @@ after the shift pass repairs without buffering where a stale global route
 stops the buffering (RSZ-0074, in one of two such passes here); the restart
 run's netlist simulation has no SDF. The bench's `lms` test fails at seed
 23 (not a seed of the bench's runs), on this RTL and on d110182's alike,
-for want of a directed capture at 180 degrees of NCO phase.
+for want of a directed capture at 180 degrees of NCO phase. With the reset
+of the register unit's `write_queued` removed, every bench run still
+passes: the write sweep of `reset_sweep` lets its cfg reset pin fall
+anywhere in a cfg cycle, so two of its offsets can reach the registers at
+one edge, and at the bench's seed 4 (and seed 10) the one cycle in which
+the write is queued is missed; the four-state reset check, which CI does
+not run, fails on that fault (run record "Bench: a branch read cut by a
+cfg reset").
 
 ## Releases
 
@@ -203,7 +222,10 @@ removed and on the record; flat-timing, on core skew) in about 50
 minutes. In the run of 6978420, both levels read SIGNOFF OPEN on the power
 goals alone, and `make signoff RECORD=1` ended with 12 steps passed and
 none failed in 89 minutes (from the branch's sign-off on; the builds were
-partly made before). `make power-report` then splits each level's power by
+partly made before). In run R1 of c178f0d, from a clean checkout, both
+levels read SIGNOFF OPEN on the power goals alone, and `make signoff
+RECORD=1` ended with 12 steps passed and none failed in 99 minutes.
+`make power-report` then splits each level's power by
 unit and kind into `build/reports/`.
 
 ## Layout of the repository
