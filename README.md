@@ -73,8 +73,8 @@ four-state reset, the restart tables, the floorplan, TopMetal2 spacing and
 the strict antenna reading. The ECO passes are stages of the flow
 (`flow/eco.tcl`, run by `make`) and need no patch of their own, so nothing
 of the earlier layouts is kept outside the build. CI (`.ci/run` with an
-empty HOME) passed in a clean clone of 9bc77f0: 7 passed, 0 failed, in 17
-minutes.
+empty HOME) passed in a clean clone of 3b3fa88 (the records on top of
+c178f0d): 7 passed, 0 failed, in 12 minutes.
 
 | Target | Bound | Release 1.1, 720ea3c | Trial T5 (6736a00) | Run of 6978420 | Source |
 |---|---|---|---|---|---|
