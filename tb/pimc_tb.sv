@@ -2335,9 +2335,14 @@ module pimc_tb;
     lms_done_sure = 0;
   endtask
 
-  // Core reset of a given length in core cycles, asserted between edges
-  task automatic core_reset_pulse(input int length);
-    #(random_real(0.5, period - 0.5));
+  // Core reset of a given length in core cycles, asserted between edges: at
+  // a random time in the next core cycle, or, with a lead of 0 or more, that
+  // many ns after the call.
+  task automatic core_reset_pulse(input int length, input real lead = -1.0);
+    if (lead >= 0.0)
+      #(lead);
+    else
+      #(random_real(0.5, period - 0.5));
     core_rst_n = 1'b0;
     core_reset_fall = cycle;
     core_reset_rise = NEVER;
@@ -4137,6 +4142,21 @@ module pimc_tb;
       branch_write_reset((delay + 1) % 4, 16'(4 * (100 + 7 * delay)), $sformatf("TX delay line word %0d", 100 + 7 * delay),
                          delay, value);
     end
+
+    // cfg reset starting from 8 core cycles before to 8 after the end of a
+    // core reset, both at their minimum lengths: with a TX delay line write
+    // caught by the core reset, and with an IRQ_ENABLE write in the core
+    // reset after a coefficient write. Each case follows both resets at once
+    // and runs with and without one more branch read before it, so that it
+    // follows an even and an odd number of branch accesses. After the resets
+    // each word holds what the response of its last write says; every
+    // coefficient word is read again at the end of the test.
+    for (int offset = -8; offset <= 8; offset++)
+      for (int extra = 0; extra < 2; extra++) begin
+        tx_write_at_reset_end(modulo(offset + extra, 4), 254 - 2 * (offset + 8) - extra, offset, extra);
+        register_write_at_reset_end(modulo(offset + extra + 1, 4), 32 * 4 + 2 * (offset + 8) + extra, offset, extra);
+      end
+    set_irq_enable(32'h8001FFFF);
     for (int k = 0; k < 4; k++)
       tx_source_on[k] = 1;
     rebuild_link(4'b1111, 0);
@@ -4276,6 +4296,133 @@ module pimc_tb;
     else if (response != OKAY && response != SLVERR)
       fail($sformatf("write to %s of branch %0d answered %0d with a core reset %0d cycles after awvalid (interface, AXI4-Lite behaviour)",
                      what, k, response, delay));
+  endtask
+
+  // Both resets at their minimum lengths, the cfg reset inside the core reset
+  task automatic overlapping_resets();
+    longint start;
+    start = cycle + 2;
+    fork
+      begin
+        wait_until_cycle(start);
+        core_reset_pulse(24, random_real(0.5, period - 0.5));
+      end
+      begin
+        wait_until_cycle(start + 4);
+        cfg_reset_pulse(8, random_real(0.5, period - 0.5));
+      end
+    join
+    wait_until_cycle(core_reset_rise + 10);
+  endtask
+
+  // Core reset pin low from core cycle fall_cycle for 24 core cycles, and the
+  // cfg reset pin low for 8 cfg cycles from the core cycle that lies offset
+  // cycles after the one in which the core reset pin rises
+  task automatic reset_end_pair(input longint fall_cycle, input int offset);
+    fork
+      begin
+        wait_until_cycle(fall_cycle);
+        core_reset_pulse(24, random_real(0.5, period - 0.5));
+      end
+      begin
+        wait_until_cycle(fall_cycle + 24 + offset);
+        cfg_reset_pulse(8, random_real(0.5, period - 0.5));
+      end
+    join
+    wait_until_cycle(((core_reset_rise > cfg_reset_rise) ? core_reset_rise : cfg_reset_rise) + 16);
+  endtask
+
+  // A TX delay line word written over a known old value, the core reset
+  // pin falling 0 to 3 core cycles after the write's handshake, and the cfg
+  // reset at an offset from the core reset's end. The write ends with OKAY
+  // and changes the word, or ends with SLVERR and leaves it, or the cfg
+  // reset cuts off its response.
+  task automatic tx_write_at_reset_end(input int k, input int address, input int offset, input bit extra);
+    logic [15:0] target;
+    word_t       old_value;
+    word_t       new_value;
+    word_t       value;
+    int          response;
+    longint      accepted;
+    longint      answered;
+    longint      handshake;
+    int          delay;
+    int          step;
+    target = branch_address(k, 16'(4 * address));
+    overlapping_resets();
+    if (extra)
+      read_register(target, value, OKAY);
+    old_value = random32();
+    new_value = random32();
+    if (new_value == old_value)
+      new_value = ~old_value;
+    write_register(target, old_value, OKAY);
+    delay = random_range(0, 3);
+    fork
+      axi_write(target, new_value, 4'b1111, response, accepted, answered);
+      begin
+        step = 0;
+        do begin
+          cfg_sample_point();
+          step++;
+          if (step > 100)
+            fail("bench: the write before a core reset was not accepted within 100 cfg cycles");
+        end while (!(axi_awvalid && axi_wvalid && s_axi_awready));
+        handshake = cycle + 1;
+        reset_end_pair(handshake + delay, offset);
+      end
+    join
+    read_register(target, value, OKAY);
+    if (verbose)
+      $display("%0d: write of %h over %h to TX delay line word %0d of branch %0d, core reset %0d cycles after its handshake, cfg reset %0d cycles from the core reset's end, %0d more branch reads: response %0d, reads %h",
+               cycle, new_value, old_value, address, k, delay, offset, extra, response, value);
+    if (response == OKAY && value != new_value)
+      fail($sformatf("TX delay line word %0d of branch %0d reads %h after a write of %h over %h that ended with OKAY (core reset %0d cycles after the handshake, cfg reset %0d cycles from the core reset's end; interface, AXI4-Lite behaviour)",
+                     address, k, value, new_value, old_value, delay, offset));
+    else if (response == SLVERR && value != old_value)
+      fail($sformatf("TX delay line word %0d of branch %0d reads %h after a write of %h over %h that ended with SLVERR (core reset %0d cycles after the handshake, cfg reset %0d cycles from the core reset's end); the write must have no effect (interface, AXI4-Lite behaviour)",
+                     address, k, value, new_value, old_value, delay, offset));
+    else if (response == ABORTED && value != old_value && value != new_value)
+      fail($sformatf("TX delay line word %0d of branch %0d reads %h after a write of %h over %h that a cfg reset cut off (core reset %0d cycles after the handshake, cfg reset %0d cycles from the core reset's end)",
+                     address, k, value, new_value, old_value, delay, offset));
+    else if (response != OKAY && response != SLVERR && response != ABORTED)
+      fail($sformatf("write to TX delay line word %0d of branch %0d answered %0d in a core reset (interface, AXI4-Lite behaviour)",
+                     address, k, response));
+  endtask
+
+  // A coefficient word written with OKAY as the last branch access, then a
+  // core reset with an IRQ_ENABLE write in it, and the cfg reset at an offset
+  // from the core reset's end. Neither reset nor the register write may
+  // change the word.
+  task automatic register_write_at_reset_end(input int k, input int address, input int offset, input bit extra);
+    logic [15:0] target;
+    word_t       written;
+    word_t       value;
+    longint      fall_cycle;
+    target = branch_address(k, OFFSET_COEF + 16'(4 * address));
+    overlapping_resets();
+    if (extra)
+      read_register(target, value, OKAY);
+    written = random32();
+    write_register(target, written, OKAY);
+    coef_shadow[k][address] = written;
+    coef_known[k][address] = 1;
+    coef_either[k][address] = 0;
+    fall_cycle = cycle + 2;
+    fork
+      reset_end_pair(fall_cycle, offset);
+      begin
+        wait_until_cycle(fall_cycle + random_range(4, 8));
+        write_register(ADDRESS_IRQ_ENABLE, random32());
+      end
+    join
+    read_register(target, value, OKAY);
+    if (verbose)
+      $display("%0d: coefficient word %0d of branch %0d written with %h, IRQ_ENABLE write in a core reset, cfg reset %0d cycles from its end, %0d more branch reads: reads %h",
+               cycle, address, k, written, offset, extra, value);
+    if (value != written)
+      fail($sformatf("coefficient word %0d of branch %0d reads %h after its last write of %h, with a register write in a core reset and a cfg reset %0d cycles from the core reset's end; no access asked for a change (interface, AXI4-Lite behaviour)",
+                     address, k, value, written, offset));
   endtask
 
   task automatic wait_lmfc_position(input int position);
@@ -5394,7 +5541,7 @@ module pimc_tb;
       "workload":    watchdog_cycles = workload_cycles + 12000;
       "restarts":    watchdog_cycles = 60000;
       "resets":      watchdog_cycles = 40000;
-      "reset_sweep": watchdog_cycles = 240000;
+      "reset_sweep": watchdog_cycles = 260000;
       "collisions":  watchdog_cycles = 100000;
       "lms":         watchdog_cycles = 200000;
       "switches":    watchdog_cycles = 30000;
