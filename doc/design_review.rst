@@ -121,9 +121,11 @@ called the third pass here, in which both levels passed sign-off.
      - A flag telling the core that cfg is in reset arrives after the core has
        already taken a half-cleared request or setting.
      - serious
-     - The static settings and bridge request registers are untouched by a
-       cfg reset and cleared by the core reset instead.
-     - bench run ``resets`` (cfg reset in each cycle of a bridge write)
+     - The static settings are untouched by a cfg reset and cleared by the
+       core reset instead. The bridge's request registers and its core side's
+       answer are cleared together, only while both resets are asserted.
+     - bench runs ``resets`` (cfg reset in each cycle of a bridge write) and
+       ``reset_sweep`` (cfg reset across the end of a core reset)
    * - R13
      - One missing lane word shifted a branch for good without an error, and
        later an empty buffer sent old words out as valid.

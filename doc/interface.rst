@@ -110,7 +110,8 @@ the read channel is idle, and ``rvalid`` follows.
   ``LINK_STATUS`` ends with SLVERR, and writes have no effect. A branch write
   that a core reset catches after the branch's SRAM took it has its effect
   and ends with OKAY, and every other write that the reset catches ends with
-  SLVERR and has no effect.
+  SLVERR and has no effect. However a cfg reset and a core reset overlap, no
+  branch resource changes unless an access asked for it.
 * A read and a write accepted in the same cycle on the same register: the
   read returns the value before the write.
 * A read and a write to branch resources that are pending together go to the

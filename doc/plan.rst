@@ -641,7 +641,8 @@ hold with these extra cycles.
        end as the interface specification gives ("AXI4-Lite behaviour")
      - 24 core cycles (174 ns)
    * - ``cfg_rst_n``
-     - the AXI interface, the interrupt enable and the bridge's cfg side
+     - the AXI interface and the interrupt enable; with ``core_rst_n``
+       asserted too, both halves of the bridge
      - the core keeps running on its static settings; a branch access that
        has reached the core completes there without a response
      - 8 cfg cycles (116 ns)
@@ -666,6 +667,12 @@ The rules behind the table:
   releasing in its own clock, and ``rxout{k}_valid`` stays low while either
   side is in reset or the branch is not released.
 * No port accepts a transfer while the logic behind it is in reset.
+* The bridge from the register unit to the branches' memory ports clears its
+  cfg side (request and its fields) and its core side (answer) only while both
+  resets are asserted, and both halves take that condition from the same two
+  ``cfg_clk`` registers, so they clear at the same ``cfg_clk`` edges. After
+  any overlap of the two resets, however they fall and rise, no request is
+  pending that no access issued.
 
 Size
 ====

@@ -557,8 +557,13 @@ module axi_regs #(
 
   // Bridge request, cfg side
   // A request is pending while the two toggles differ. A request that has
-  // reached the core runs to its end through a reset of either side, and
-  // the toggles and request fields are cleared only while both are in reset.
+  // reached the core runs to its end through a reset of either side. The
+  // toggles, the request fields and the answer are cleared only while both
+  // are in reset, and both halves of the bridge take that condition from
+  // the same two cfg registers, core_reset_n and cfg_reset_n, so that they
+  // clear at the same cfg edges. The core side's own copy of the core reset
+  // ends one core cycle later, so it does not serve here: a cfg reset that
+  // starts in that cycle would clear one half alone.
   assign bridge_free = (request_toggle == done_toggle);
   assign issue_read = read_queued & bridge_free & core_reset_n & cfg_reset_n;
   assign issue_write = write_queued & ~read_queued & bridge_free & core_reset_n & cfg_reset_n;
@@ -617,7 +622,11 @@ module axi_regs #(
   // In a core reset the branches acknowledge only SRAM writes that landed,
   // at most three cycles after this side's reset starts. A request caught
   // by the reset ends with that acknowledge as written, and otherwise as
-  // failed after LATE_CYCLES.
+  // failed after LATE_CYCLES. The clear under both resets is the cfg side's
+  // (see above). It also acts at the core edge between two cfg edges, one
+  // core cycle before the cfg side clears; the toggles may differ for that
+  // cycle, but this side's own reset is then asserted at the next edge, so
+  // mem_req cannot rise on it.
   localparam logic [2:0] LATE_CYCLES = 3'd7;
 
   logic       bridge_raised;
@@ -627,7 +636,7 @@ module axi_regs #(
   assign bridge_late_ack = bridge_raised & bridge_write & mem_ack[bridge_branch];
 
   always_ff @(posedge core_clk) begin
-    if (!core_side_reset_n & !cfg_reset_n) begin
+    if (!core_reset_n & !cfg_reset_n) begin
       done_toggle <= 1'b0;
       bridge_raised <= 1'b0;
       bridge_failed <= 1'b0;
