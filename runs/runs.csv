@@ -62,3 +62,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,comm
 2026-12-27-port-faults,2026-12-27,pimc_top,signoff,0.017,0.000,0.053,0,0,275613,18529,6978420,C2: SIGNOFF OPEN on the power goal (181.772 mW) and the branch's verdict; all 12 steps passed; flat setup +0.017 ns and core skew 0.592 ns at slow; strict antenna no marker
 2026-12-27-read-cut-by-cfg-reset,2026-12-27,pimc_branch,signoff,0.073,0.000,0.028,0,0,661024,39509,c178f0d,R1: clean clone; make signoff RECORD=1; bench with the read sweep; SIGNOFF OPEN on the power goal (42.657 mW); figures as 6978420's run C2
 2026-12-27-read-cut-by-cfg-reset,2026-12-27,pimc_top,signoff,0.017,0.000,0.053,0,0,275613,18529,c178f0d,R1: SIGNOFF OPEN on the power goal (181.772 mW) and the branch's verdict; all 12 steps passed in 99 min; runs/signoff.csv written unchanged
+2026-12-27-bridge-clear-at-reset-end,2026-12-27,pimc_branch,signoff,0.073,0.000,0.028,0,0,661024,39509,34f4625,M1: clean clone; make signoff RECORD=1; branch unchanged (final netlist as R1's); SIGNOFF OPEN on the power goal (42.657 mW)
+2026-12-27-bridge-clear-at-reset-end,2026-12-27,pimc_top,signoff,0.044,0.000,0.030,0,0,274580,18440,34f4625,M1: both bridge halves clear on the same cfg registers; SIGNOFF OPEN on the power goal (181.344 mW) and the branch's verdict; all 12 steps passed in 146 min; flat setup +0.044 ns and hold +0.013 ns; core skew 0.680 ns at slow

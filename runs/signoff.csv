@@ -20,16 +20,16 @@ pimc_top,bench_cycles,43659
 pimc_top,bench_latency_spread_cycles,0.1
 pimc_top,bench_release_latency_cycles,5
 pimc_top,bench_sample_interval_cycles,4
-pimc_top,cell_area_um2,275613
+pimc_top,cell_area_um2,274580
 pimc_top,core_area_um2,7.79753e+06
 pimc_top,die_area_um2,7.84535e+06
 pimc_top,excepted_endpoints,40
 pimc_top,exceptions,12
-pimc_top,hold_slack_ns,0.053259
+pimc_top,hold_slack_ns,0.0298
 pimc_top,max_delays_ns,5
 pimc_top,period_ns,7.2338
-pimc_top,power_mw,181.772
-pimc_top,setup_slack_ns,0.016784
-pimc_top,synth_cells,12679
+pimc_top,power_mw,181.344
+pimc_top,setup_slack_ns,0.04388
+pimc_top,synth_cells,12645
 pimc_top,timed_endpoints,8066
-pimc_top,wire_length_um,1.68331e+06
+pimc_top,wire_length_um,1.68921e+06
