@@ -81,8 +81,8 @@ nothing of the earlier layouts is kept outside the build. The column of
 branch write at a core reset, output hold, full buffer", whose figures a
 clean-checkout run of c178f0d gave again (run R1 of the record "Bench: a
 branch read cut by a cfg reset"). CI (`.ci/run` with an empty HOME) passed
-in a clean clone of 3b3fa88 (the records on top of c178f0d): 7 passed, 0
-failed, in 12 minutes; it has not yet been run on 34f4625.
+in a clean clone of 6b5f850 (the records on top of 34f4625): 7 passed, 0
+failed, in 22 minutes.
 
 | Target | Bound | Release 1.1, 720ea3c | Run of 6978420 | Run M1 of 34f4625 | Source |
 |---|---|---|---|---|---|
